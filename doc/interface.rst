@@ -294,6 +294,10 @@ selected register, and elsewhere it holds. ``trst_n`` sets it to 0.
      - ``start``
      - Written 1: start a run
 
+Every scan of MBIST_CTRL passes Update-DR, so a host that only reads it
+shifts bit 15 back as 0. ``trst_n`` does not clear MBIST_CTRL, and its value
+is undefined until the first write after power-up.
+
 .. list-table:: MBIST_STATUS
    :header-rows: 1
    :widths: 12 20 60

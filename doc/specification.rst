@@ -212,7 +212,9 @@ cluster for a region that already holds 32 clusters of the event is dropped.
 A cluster and an end of event on the same cycle are handled in that order.
 
 A loader also drops every cluster while the core is not configured, while a
-BIST run is pending or running, and while it is in drop mode. A core reset,
+BIST run is pending or running, and while it is in drop mode. While the core
+is not configured and while a BIST run is pending or running, ends of event
+are ignored too, apart from their tags. A core reset,
 the end of a BIST run and every shadow load put both loaders into drop mode.
 A loader leaves drop mode at the first end of event that it sees, whose
 cluster (if any) is dropped too. With F the extended tag of that end of
@@ -486,8 +488,8 @@ Resets
        cleared or mixed ring.
      - 4 ring_clk cycles
    * - ``trst_n``
-     - TAP to Test-Logic-Reset, IR to BYPASS, MBIST_CTRL and the status
-       copy to zero.
+     - TAP to Test-Logic-Reset, IR to BYPASS, the status copy to zero.
+       MBIST_CTRL keeps its value, because the core may be copying it.
      - A BIST run in progress completes. A start that the core has not seen
        is cancelled. The status copy is refreshed within two transfers.
      - 4 tck cycles
@@ -495,7 +497,15 @@ Resets
 The minimum lengths cover the two-stage reset synchronizer and the three
 core cycles that the core needs to see a request edge that the reset cuts
 short, so that the receiver's acknowledge is settled before the sender leaves
-reset. With ``clk`` stopped, ``rst_n`` still clears the core at once, since
+reset.
+
+A receiver cannot tell a request raised in the first three cycles of its
+clock after its reset ends from one left over from before the reset, so it
+acknowledges such a request without acting on it. A host therefore waits at
+least three cycles of the receiving clock after a reset before it raises
+``ring_update`` or starts a BIST run. A status copy that the TAP takes while
+``rst_n`` asserts can hold a mixture of old and cleared bits, and the next
+transfer replaces it. With ``clk`` stopped, ``rst_n`` still clears the core at once, since
 every core flip-flop has an asynchronous reset.
 
 Configured flag

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan found R11 to
+R14. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the bench run or flow run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With toggle requests, a reset of one domain alone flips the toggle
+       and starts a March test or a shadow load in mid-traffic.
+     - high
+     - Four-phase level handshakes, idle after either reset. The receiver
+       acts only on a rising edge of its synchronized request, and its
+       stages and history flop reset to 1.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_tap``
+   * - R2
+     - With 8-bit tags, a candidate that waits 128 events in the queue
+       misreads its slot's age, and at 256 it is paired with another
+       event's clusters.
+     - high
+     - Tags are extended to 16 bits inside the block, and the queue keeps
+       the extension in the second macro's spare bits.
+     - ``test=aliasing``
+   * - R3
+     - Banks turned by 90 degrees in facing pairs leave channels that cannot
+       route their 744 pins, and 160 um channels no longer fit the core.
+     - high
+     - Banks unrotated in rows of three, each pin edge facing 80 um of its
+       own logic or half of a 160 um shared channel.
+     - Global route of the first floorplan with no overflow in the bank
+       strips; no such run is recorded yet.
+   * - R4
+     - ``tdo`` changes on the falling edge of ``tck``. Timed against the
+       rising edge, the 50 ns budget leaves a compliant TAP no time.
+     - high
+     - None to the limit. The constraints count the budget back from the
+       falling edge, and the outside's real margin is stated from the
+       routed run.
+     - Sign-off timing of ``tdo`` in every mode; not run yet.
+   * - R5
+     - An event that reaches its slot while the gather still reads the
+       older event, or that starts inside a reset or a BIST run, is stored
+       in part and paired as if complete.
+     - medium
+     - A refused takeover marks the slot lost and drops the rest of the
+       event. After a reset, a BIST run or a shadow load a loader drops
+       clusters until its first end of event.
+     - ``test=slots``, ``test=reset_core``
+   * - R6
+     - A BIST start with candidates queued leaves phantom entries, which
+       later produce results for candidates that never existed.
+     - medium
+     - The core stops taking candidates, finishes the one in flight,
+       discards and counts the queued ones, and ends the run with every
+       slot free and every valid bit clear.
+     - ``test=bist``
+   * - R7
+     - Constants change under stored events: clusters filed under old
+       boundaries are missed by new windows, and one candidate can be
+       ranked with two weight tables.
+     - medium
+     - Clusters are dropped while the block is not configured, a shadow
+       load waits until the gather, lanes and rank network are empty, and
+       every stored event is marked lost at a load.
+     - ``test=ring_update``, ``test=reset_core``
+   * - R8
+     - The drop counters have no reader, so synthesis removes them.
+     - medium
+     - ERROR_STATUS reads a copy of the counters sent by the status link.
+     - ``test=slots``, ``test=bist``
+   * - R9
+     - A core sized to 52% on the scan netlist reads 54 to 57% once the
+       tree, repair and hold padding are in.
+     - medium
+     - 52% is measured on the routed layout, and the outline is fixed at
+       RTL freeze from the first full pass's routed cell area.
+     - Utilization script on the first full pass; not run yet.
+   * - R10
+     - A March test on both ports of all 14 macros at once draws more than
+       the functional peak, and two ports of one array at once rely on
+       conflict handling that the macro lacks.
+     - medium
+     - One port at a time, in groups of at most four macros.
+     - Power run of the BIST workload against the peak workload; not run
+       yet.
+   * - R11
+     - The loaders counted tag wraps on their own. When a core reset ends
+       with the u stream at tag 255 and the v stream already at 0, one
+       event gets two extended tags and no candidate pairs until the next
+       reset.
+     - high
+     - One newest extended tag for both layers and the candidates, set by
+       the first tag after reset. Every tag is extended by its signed 8-bit
+       distance from it.
+     - ``test=slots``
+   * - R12
+     - A reset of the receiving domain alone in mid-handshake left the
+       request high and unanswered forever, so no later BIST status or
+       shadow load could cross.
+     - high
+     - A receiver acknowledges a request found high after its reset without
+       acting on it. The status link sends continuously, so the TAP's copy
+       recovers by itself.
+     - ``test=reset_tap``, ``test=reset_core``
+   * - R13
+     - Candidates of the event whose end of event ends the drop mode found
+       their slot neither closed nor newer, and blocked the queue until the
+       slot was reused.
+     - medium
+     - The end of event that ends the drop mode marks the eight slots lost
+       for it and the seven events before it, so those candidates are
+       answered at once.
+     - ``test=slots``, ``test=ring_update``
+   * - R14
+     - ``ring_rst_n`` during an update cleared the ring while the core was
+       still to copy it, and the core loaded zeros or a mixture and marked
+       itself configured.
+     - high
+     - ``ring_rst_n`` keeps the shift register's contents. The core's
+       acknowledge stays high until its copy is done, and the ring ignores
+       shifts while it is high, also after its own reset.
+     - ``test=reset_ring``

@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+The block ``spc`` is delivered as a hard macro with its GDS, LEF abstract,
+Liberty models at the slow, typical and fast corners, netlist, SPEF and one
+SDC per mode. The chip places it three times, once per tracking station, and
+daisy-chains the three register rings and TAPs.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south-west corner from the chip's clock pad and must
+reach the block there. ``ring_clk`` and ``tck`` are asynchronous to ``clk``
+and to each other. Each reset is asserted asynchronously, and each must be
+held for at least the minimum length in the specification's reset table.
+Releasing ``rst_n`` leaves the block unconfigured: the ring must then be
+updated (``ring_update``) before candidates are taken.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the block's registers,
+because the neighbours share the chip's balanced clocks. The chip's clock
+tree must therefore deliver ``clk`` to the block's pin so that the block's
+own insertion delay is matched by the neighbours' arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``cand_valid``, ``cand_data``
+     - 2.9 ns
+     - 
+   * - ``cand_ready``, ``res_valid``, ``res_data``
+     - 
+     - 3.9 ns
+   * - ``clus_*``
+     - 3.6 ns
+     - 
+   * - ``ring_si``, ``ring_shift_en``, ``ring_update``, ``ring_so``
+     - 16 ns
+     - 16 ns
+   * - ``tms``, ``tdi``
+     - 50 ns
+     - 
+   * - ``tdo``
+     - 
+     - 50 ns, from the falling edge of ``tck``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (shift mode)
+     - 16 ns
+     - 16 ns
+
+``tdo`` changes on the falling edge of ``tck``. Its budget is counted back
+from the falling edge that follows the next rising edge, so the output
+settles before the next TAP samples it.
+
+Supply
+------
+
+The block's grid uses Metal1 rails, Metal5 and TopMetal1. It draws nothing on
+TopMetal2, which belongs to the chip. Each rail is fed from the chip's
+TopMetal2 mesh through five TopMetal1 taps on the block's horizontal centre
+line at 0.1, 0.3, 0.5, 0.7 and 0.9 of its width, VSS beside VDD. Signals use
+Metal1 to Metal5.
+
+Test
+----
+
+The chip's tester drives the TAP with the BIST start-and-check sequence in
+Serial Vector Format (``tests/cases/mbist.svf``), which selects every macro,
+waits for the run and checks that every macro passed. In scan mode
+(``test_mode`` and ``scan_en`` high) ``clk`` runs at 40 ns and the eight
+chains shift through ``scan_in`` and ``scan_out``; chain 7 is clocked by
+``ring_clk``. The TAP's flip-flops are not on a chain.
