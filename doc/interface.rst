@@ -173,7 +173,10 @@ takes ``ring_si`` and bit k takes bit k + 1, so ``ring_so`` shows bit 0 and a
 host shifts a word's bit 0 first. The combiners of the chip are
 daisy-chained through ``ring_si`` and ``ring_so``. The ring is busy from a
 ``ring_update`` edge until the core has loaded its shadow copy (at most 40
-``ring_clk`` cycles), and ignores shifts and updates while busy.
+``ring_clk`` cycles), and ignores shifts and updates while busy. After
+``ring_rst_n`` rises, the ring is also busy until its reset synchronizer and
+acknowledge synchronizer have settled, and takes shifts and updates from the
+fifth rising edge of ``ring_clk`` on.
 
 .. list-table:: Ring map
    :header-rows: 1

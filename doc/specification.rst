@@ -430,7 +430,9 @@ keeps it high until both its action is complete and the request is low, and
 then lowers it. The receiver's synchronizer stages and history flop reset to
 1, so a request that is already high when the receiver's reset ends is
 acknowledged without any action, and no reset of one domain alone can make a
-request. A sender's acknowledge synchronizer also resets to 1, so a sender
+request. The receiver does not acknowledge during the first two cycles after
+its reset, while its synchronizer still holds the reset value, so it never
+acknowledges a request that is not there. A sender's acknowledge synchronizer also resets to 1, so a sender
 leaving reset waits until the receiver's acknowledge is low.
 
 Shadow load. A rising edge of ``ring_update`` on ``ring_clk`` raises the

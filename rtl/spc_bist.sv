@@ -66,6 +66,18 @@ module spc_bist (
   logic              done;
   logic [Macros-1:0] fail;
 
+  // the synchronizer shows real samples two cycles after reset;
+  // until then a request is not acknowledged, so no phantom acknowledge reaches the sender
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
   // mbist_select is held static by the sender while the request is high
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +89,7 @@ module spc_bist (
       fail            <= '0;
     end else begin
       request_history <= request_sync;
-      start_ack       <= request_sync | (start_pending & ~run_end);
+      start_ack       <= (request_sync & settle[1]) | (start_pending & ~run_end);
       if (request_edge) begin
         start_pending <= 1'b1;
         select        <= mbist_select;

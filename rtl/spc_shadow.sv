@@ -44,12 +44,24 @@ module spc_shadow (
     end
   end
 
+  // the synchronizer shows real samples two cycles after reset;
+  // until then a request is not acknowledged, so no phantom acknowledge reaches the sender
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
   // a request already high after reset is acknowledged without a load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_ack <= 1'b0;
     end else begin
-      update_ack <= request_sync | (load_pending & ~shadow_load);
+      update_ack <= (request_sync & settle[1]) | (load_pending & ~shadow_load);
     end
   end
 

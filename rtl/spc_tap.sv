@@ -120,6 +120,18 @@ module spc_tap (
     .q    (request_sync)
   );
 
+  // the synchronizer shows real samples two cycles after reset;
+  // until then a request is not acknowledged, so no phantom acknowledge reaches the sender
+  logic [1:0] settle;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       request_history <= 1'b1;
@@ -127,7 +139,7 @@ module spc_tap (
       status_copy     <= '0;
     end else begin
       request_history <= request_sync;
-      status_ack      <= request_sync;
+      status_ack      <= request_sync & settle[1];
       if (request_sync && !request_history) begin
         status_copy <= status_data;
       end
