@@ -10,8 +10,9 @@ once per tracking station.
 
 The core clock ``clk`` runs at 133 MHz (7.5 ns). A candidate is paired with
 up to eight u and eight v clusters, and the 64 pairs are scored by ``LANES``
-pair lanes at ``LANES`` pairs a cycle. ``LANES`` is 8, which gives one
-candidate every 8 core cycles, or 16.6 M candidates/s. The ports and the
+pair lanes at ``LANES`` pairs a cycle. ``LANES`` is 4, which gives one
+candidate every 16 core cycles, or 8.3 M candidates/s (see Size and lane
+count). The ports and the
 registers seen through the register ring and the TAP are specified in the
 interface reference; this document gives the function, the timing and the
 physical plan.
@@ -310,18 +311,21 @@ Throughput and latency
 ----------------------
 
 The queue, the window unit, the gather and the pair lanes overlap. The
-gather fills one half of a double-buffered height store while the pair lanes
-read the other. Each u height is broadcast to all lanes, one u height per
-cycle, and lane k scores it against v height k, so a candidate takes
-ceil(64 / ``LANES``) lane cycles. At the peak load (back-to-back candidates,
+gather fills one buffer of a three-buffer height store while the pair lanes
+read another, and the third is taken by the next candidate that passes the
+event check. Each u height is broadcast to all lanes. Lane k scores it
+against v height k, or against v height k + ``LANES`` in the u height's
+second cycle when ``LANES`` is 4, so a candidate takes 64 / ``LANES`` lane
+cycles. At the peak load (back-to-back candidates,
 eight clusters per layer and event, both cluster streams writing every
 cycle), the block accepts one candidate every 64 / ``LANES`` cycles.
 
 The latency is counted from the clock edge that accepts a candidate
 (``cand_valid`` and ``cand_ready`` high) to the edge that samples its result
 (``res_valid`` high). With an empty queue, both events closed before the
-candidate arrives and every stored cluster in window, it is at most 40
-cycles at ``LANES`` = 8.
+candidate arrives and every stored cluster in window, it is at most
+32 + 64 / ``LANES`` cycles: 40 at ``LANES`` = 8 and 48 at ``LANES`` = 4. The
+table below is the plan's budget at 8 lanes.
 
 .. list-table:: Latency budget at ``LANES`` = 8
    :header-rows: 1
@@ -366,6 +370,41 @@ cycles at ``LANES`` = 8.
    * - Result register
      - 1
      - 35
+
+Size and lane count
+-------------------
+
+The pair lanes are the only unit that scales with ``LANES``. The gather
+supplies one cluster per layer and cycle from a one-region window, so more
+than 8 lanes would be held to 8 cycles a candidate, and the lane count is
+chosen between 4 and 8 to come nearest the planned 31,000 cells. The first
+synthesis of the full RTL at the slow corner, with registers kept for the
+equivalence check, gave these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22
+
+   * - ``LANES``
+     - Cells
+     - Cells without buffers
+     - Cell area
+   * - 8
+     - 57,440
+     - 54,857
+     - 0.935 mm2
+   * - 4
+     - 46,259
+     - 44,134
+     - 0.780 mm2
+
+``LANES`` is therefore 4. Lane counts of 5 to 7 take 16 cycles a candidate
+like 4 and are larger. The design lands about 15,000 cells above the
+planned 31,000, because the plan left out the height store (about 9,400
+cells at 8 lanes for three buffers of 16 entries), gave the loaders 2,500
+cells where the slot state and region counts take about 6,400, and gave the
+conversion lanes 2,500 where four 17 x 16 multipliers take about 5,800. The
+corrected estimate is 46,000 cells and 0.78 mm2 of cells at synthesis.
 
 Clocks, resets and crossings
 ----------------------------
