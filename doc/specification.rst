@@ -535,6 +535,13 @@ Resets
        is cancelled. The status copy is refreshed within two transfers.
      - 4 tck cycles
 
+Each domain leaves reset on the second rising edge of its clock after its
+reset pin rises. The core samples clusters and candidates from the third
+edge on; those on the first two edges are ignored and not counted, so the
+dropped-cluster counters are exact. The ring takes shifts and updates from
+the fifth edge, once its acknowledge synchronizer has settled, and the TAP
+follows ``tms`` from the third.
+
 The minimum lengths cover the two-stage reset synchronizer and the three
 core cycles that the core needs to see a request edge that the reset cuts
 short, so that the receiver's acknowledge is settled before the sender leaves
