@@ -1,0 +1,70 @@
+# layout stages of OpenROAD-flow-scripts, run by the router
+FLOW_WORK    ?= build/flow
+FLOW_NETLIST ?= build/synth/spc.v
+FLOW_THREADS ?= 8
+FLOW_CONFIG  ?= flow/config.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spc/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/spc/base
+SDC_FILE     ?= constraints/spc.sdc
+LAYPNR       ?= /usr/local/bin/laypnr
+
+# the netlist comes from synthesis, so the flow's own synthesis never runs
+FLOW_SYNTH := $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_NETLIST) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	$(addprefix -o ,$(FLOW_SYNTH))
+
+.PHONY: floorplan place grt flow-clean
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(@D)
+	cp -p $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	cp -p $< $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	$(MAKE) -f tools/flow.mk $(FLOW_RESULTS)/2_floorplan.def
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) -f tools/flow.mk $(FLOW_RESULTS)/3_place.def
+
+grt: place
+	$(ORFS) grt
+	$(MAKE) -f tools/flow.mk $(FLOW_RESULTS)/5_1_grt.def
+
+# DEF copies for OpenROAD, which does not read the router's databases
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	FLOW_ODB=$< FLOW_DEF=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) tools/flow_def.tcl \
+	  > $(FLOW_LOGS)/$*_def.log 2>&1
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# floorplan and scan targets on the placed design
+FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+.PHONY: floorplan-check
+floorplan-check:
+	CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG=$(FLOW_CONFIG) CHECK_LEFS="$(FLOW_LEFS)" CHECK_PENDING=signoff/pending \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/floorplan_check.tcl
+
+# picture of the placed design, about 800 pixels wide
+PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
+PICTURE_PNG ?= $(FLOW_WORK)/place.png
+
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=800 \
+	  PICTURE_LEFS="$(FLOW_LEFS)" openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl

@@ -1,0 +1,2 @@
+read_db $::env(FLOW_ODB)
+write_def $::env(FLOW_DEF)
