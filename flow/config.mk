@@ -1,0 +1,75 @@
+export DESIGN_NAME     = spc
+export DESIGN_NICKNAME = spc
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM         := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# design
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/spc.sdc
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# instance names that the hooks look for
+export BANK_U_PATTERN   = g_layer\\?\[0\\?\]\.g_region\\?\[(\d+)
+export BANK_V_PATTERN   = g_layer\\?\[1\\?\]\.g_region\\?\[(\d+)
+export QUEUE_PATTERN    = u_queue\.g_macro\\?\[(\d+)
+export TAP_NAME         = u_tap
+export SYNC_FIRST_STAGE = stage1
+
+# floorplan
+export DIE_AREA  = 0 0 2450 1750
+export CORE_AREA = 10.08 11.34 2439.84 1738.8
+export BANK_CHANNEL_WIDTH = 160
+export BANK_SIDE_PASSAGE  = 30
+export BANK_WEST_GAP      = 150
+export BANK_LOGIC_DEPTH   = 40
+export CLOCK_CORRIDOR_WIDTH = 24
+# Bank pin edges sit 0.3 um inside a gcell of the router (7.2 um, 15 Metal2 tracks, from the
+# die's origin). Any more would leave a sliver row above the u banks.
+export ROUTE_GCELL    = 7.2
+export PIN_EDGE_INSET = 0.3
+export MAKE_TRACKS        = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = 0 0
+export PDN_TCL            = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_SCRIPTS)/supply_pins.tcl
+
+# place
+export PLACE_DENSITY                 = 0.50
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
+# setup repair after detailed placement keeps 0.1 ns for the tree and the routes
+export PLACE_SETUP_MARGIN            = 0.1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export SCAN_CLK_CHAINS = 7
+export SCAN_RING_CHAIN = 7
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+
+# repair
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# route
+export MIN_ROUTING_LAYER    = Metal1
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

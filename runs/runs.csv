@@ -1,0 +1,11 @@
+run,date,commit or netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+grt-lanes8-stock,2026-12-25,"first netlist, LANES = 8",grt,-6.16,-145.34,,1663,,1155000,59.6,previous floorplan and flow; placed timing before any timing repair
+grt-lanes4-stock,2026-12-25,276150b,grt,-0.24,-0.24,,0,,968000,55.2,"original floorplan and flow, no timing repair at placement"
+place-repair-lanes4,2026-12-25,276150b,grt,0.93,0.00,,3,,,,"placement repair on the original floorplan; 2 tracks in the u channel, 1 at the west gap corner"
+grt-lanes4-pin-edges,2026-12-25,276150b,grt,0.81,0.00,,2,,966000,55.1,"pin edges on gcells, west passage, two-wide rail stacks"
+grt-trial-stock,2026-12-25,"re-pipelining trial, 52316 cells",grt,-1.71,-7.53,0.10,1638,,1076000,57.7,original floorplan and flow
+grt-trial-west-passage,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.42,0.00,,134,,,,114 tracks in the east die margin beside the south v row
+grt-trial-side-passages,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.58,0.00,,16,,,,v bank registers found in the u channel
+grt-trial-fences,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.49,0.00,,7,,,,bank fences 40 um deep; fences over whole channels overflowed 41443
+grt-trial-west-gap,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.94,0.00,,0,,1060000,57.4,"west gap 150 um, east gap 111 um"
+grt-lanes4-final,2026-12-25,276150b,grt,0.39,0.00,0.10,1,,961000,55.0,final flow; the track is on Metal3 in the v channel; setup at global route +0.04
