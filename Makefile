@@ -87,7 +87,7 @@ $(STAMPS)/early: place FORCE
 check-floorplan: place
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(PLACED_DEF)
 
-ci: bench equiv grt equiv-flow early check-floorplan
+ci: bench equiv grt equiv-flow early check-floorplan netsim
 
 signoff:
 	signoff run signoff/spc.toml -j $(THREADS) --out build/signoff_full
@@ -95,3 +95,6 @@ signoff:
 clean:
 	rm -rf $(STAMPS) build/synth build/equiv build/signoff_bench build/signoff_early build/signoff_full
 	$(MAKE) --no-print-directory flow-clean
+
+# netlist simulations: scan shift, unknowns after reset, BIST replay
+include tools/netsim.mk
