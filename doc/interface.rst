@@ -106,7 +106,8 @@ clock arrival at the registers.
      - out
      - 1
      - ring_clk
-     - Bit 0 of the shift register
+     - Bit 0 of the shift register; undefined after power-up until 464
+       bits have been shifted in, since no reset clears the ring
    * - ``ring_shift_en``
      - in
      - 1
