@@ -43,7 +43,7 @@ all: ci
 bench: $(STAMPS)/bench
 
 $(STAMPS)/bench: FORCE
-	$(call stage,signoff run signoff/spc.toml --only lock$(comma)design$(comma)bench -j $(THREADS) --out build/signoff_bench, \
+	$(call stage,signoff run signoff/spc.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(THREADS) --out build/signoff_bench, \
 	  $(SIGNOFF_CONFIG) $(RTL) $(BENCH),build/signoff_bench/report.json)
 
 # synthesis

@@ -537,8 +537,9 @@ Resets
 
 Each domain leaves reset on the second rising edge of its clock after its
 reset pin rises. The core samples clusters and candidates from the third
-edge on; those on the first two edges are ignored and not counted, so the
-dropped-cluster counters are exact. The ring takes shifts and updates from
+edge on; those on the first two edges are ignored entirely (not counted,
+and their tags do not update the newest tag), so the dropped-cluster
+counters are exact. The ring takes shifts and updates from
 the fifth edge, once its acknowledge synchronizer has settled, and the TAP
 follows ``tms`` from the third.
 

@@ -1,0 +1,153 @@
+Dacite-SPC physical plan
+========================
+
+The block is a rectangle 1.4 times as wide as it is tall, with the twelve
+cluster banks in the northern half, the candidate queue in the south-west
+and the logic in the southern half. The clock enters at the south-west
+corner. The outline of 2,450 x 1,750 um holds until RTL freeze, when it is
+derived from the routed cell area of the first full pass at 52%
+utilization.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 30
+
+   * - Item
+     - Figure
+     - Source
+   * - One SRAM macro
+     - 702.83 x 136.97 um
+     - Macro LEF
+   * - 14 macros
+     - 1.348 mm2
+     - 14 x 96,267 um2
+   * - Cells at synthesis, ``LANES`` = 4
+     - 0.779 mm2
+     - Synthesis, commit 276150b
+   * - Cells placed, with scan and placement repair
+     - 0.961 mm2
+     - Run grt-lanes4-final
+   * - Cells at global route, with tree and hold padding
+     - 1.019 mm2
+     - Run grt-lanes4-final
+   * - Core at 52%, from the global-route area
+     - 4.55 mm2
+     - (1.019 + 1.348) / 0.52
+   * - Die at 1.4:1 with the present core margins
+     - about 2,550 x 1,820 um
+     - Derived
+   * - Present die and core
+     - 2,450 x 1,750 um, core 4.197 mm2
+     - Flow settings
+
+Scan, tie cells, port buffers and placement repair add about 23% to the
+synthesized cell area, and the clock tree, hold padding and repair add
+another 6% by global route. The present outline therefore reads 55.0% at
+placement, and the outline grows at RTL freeze.
+
+Macros
+------
+
+The banks stand in four rows of three, unrotated so that their Metal4
+supply pins stay upright under the Metal5 straps. The u banks take the two
+northern rows and the v banks the two below. In each layer the northern row
+is placed R0 with its pins facing south, and the row below is mirrored (MX)
+with its pins facing north, so the two pin edges face one shared channel of
+160 um. Even regions stand in the northern row and odd regions face them,
+so regions a and a + 1 share a channel, as the gather reads them. Each pin
+edge lies 0.3 um inside a global-routing cell on the channel side, so the
+cell that holds the pins keeps its tracks.
+
+Each bank's write registers, read capture registers, hold padding and BIST
+comparators are fenced 40 um deep in front of its pin edge, and the middle
+of each channel stays open to other logic. The macros block Metal1 to
+Metal3 and leave no whole Metal4 track across them, so wires cross a bank
+row only in the two column gaps or in the 30 um passages at the sides. The
+west gap is 150 um and the east gap 111 um, in proportion to the nets that
+cross them: the west gap carries the u cluster bus and most read buses to
+the gather. The placer is kept out of the gaps and passages.
+
+The two queue macros stand side by side in the south-west, mirrored with
+their pins facing north into the logic, east of a 24 um corridor kept for
+the clock root.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60
+
+   * - Edge
+     - Ports
+   * - West
+     - ``cand_*``, between the queue and the banks
+   * - North
+     - ``clus_u_*`` over the west gap, ``clus_v_*`` over the east gap
+   * - East
+     - ``res_*``, below the banks
+   * - South
+     - ``clk`` at the west end, then the ring, TAP, reset and test ports
+       east of the queue
+
+Power grid
+----------
+
+Metal1 rails run along the rows. Metal5 straps (1.2 um, pitch 30.24 um)
+run across, between the rails, and a macro grid of Metal5 straps crosses
+each SRAM's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+TopMetal1 straps run upright in VDD and VSS pairs (10 um wide, 5 um apart,
+pitch 122.5 um), which keeps the 5 um spacing that the kit's TopMetal2 rule
+asks of wide lines side by side. Via stacks from the rails to TopMetal1 are
+two vias wide, to leave Metal2 to Metal4 tracks free under the straps.
+Nothing is drawn on TopMetal2. Each rail has five TopMetal1 taps on the
+horizontal centre line at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, VSS
+beside VDD; they are the supply pins through which the chip feeds the grid.
+
+Scan
+----
+
+Every flip-flop outside the TAP is swapped for its scan twin after the
+floorplan. After a first global placement the chains are stitched by
+location: the ``clk`` registers in seven vertical slices, snaked north to
+south, and the ``ring_clk`` registers in chain 7. No chain ends on a
+synchronizer's first stage, and ``scan_en`` gets a buffer tree.
+
+Timing margins
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 56
+
+   * - Path
+     - Budget at the slow corner
+   * - SRAM read to capture register
+     - 7.5 ns less 5.32 ns clock-to-output, 5% derate on it, 0.2 ns
+       uncertainty and setup: about 1.6 ns for skew and wire, so the
+       capture registers sit at the pins
+   * - Candidate inputs
+     - 7.5 - 2.9 ns: 4.6 ns to the first register
+   * - Cluster inputs
+     - 7.5 - 3.6 ns: 3.9 ns to the first register
+   * - Result and ``cand_ready`` outputs
+     - 7.5 - 3.9 ns: 3.6 ns from the register
+   * - ``tdo``
+     - launched on the falling edge of ``tck``, due 50 ns before the
+       following falling edge
+
+The placed design met these with a worst setup slack of +0.39 ns (run
+grt-lanes4-final), the reset recovery paths from ``rst_n`` being the worst,
+then the SRAM read captures at +0.89 ns.
+
+Clock
+-----
+
+``clk`` enters at the south-west corner. The root and the top two buffer
+levels are to run on Metal4 and Metal5 at twice minimum width and spacing,
+up the corridor, through the logic region and up the column gaps to the
+bank channels, for an insertion delay of 3.0 ns or less and a skew of
+0.6 ns or less, the macros' clock pins included.
