@@ -228,6 +228,49 @@ foreach inst [$block getInsts] {
 }
 check [expr {[llength $banks] == 12 && [llength $queue] == 2}] "[llength $banks] banks and [llength $queue] queue macros"
 
+# macros placed, fixed, inside the core and clear of each other
+set macros {}
+foreach entry [concat $banks $queue] {
+  lappend macros [lindex $entry end]
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+      || [$box xMin] < $core_x0 || [$box yMin] < $core_y0 || [$box xMax] > $core_x1 || [$box yMax] > $core_y1} {
+    lappend illegal [$inst getName]
+  }
+  foreach other $macros {
+    if {$other ne $inst
+        && min([$box xMax], [[$other getBBox] xMax]) > max([$box xMin], [[$other getBBox] xMin])
+        && min([$box yMax], [[$other getBBox] yMax]) > max([$box yMin], [[$other getBBox] yMin])} {
+      lappend illegal [$inst getName]
+    }
+  }
+}
+check [expr {[llength $illegal] == 0}] "macros fixed, inside the core and apart: [llength [lsort -unique $illegal]] not [lrange [lsort -unique $illegal] 0 3]"
+
+# every supply pin of every instance on VDD or VSS
+set unconnected 0
+set first_unconnected ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      incr unconnected
+      if {$first_unconnected eq ""} {
+        set first_unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+check [expr {$unconnected == 0}] "supply pins off VDD and VSS: $unconnected $first_unconnected"
+
 # utilization
 set core_area [expr {($core_x1 - $core_x0) * double($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
