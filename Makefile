@@ -98,3 +98,8 @@ clean:
 
 # netlist simulations: scan shift, unknowns after reset, BIST replay
 include tools/netsim.mk
+
+# the README's picture of the placed design, reduced to a small palette image
+readme-picture: place
+	$(MAKE) --no-print-directory picture PICTURE_PNG=build/layout_full.png
+	convert build/layout_full.png -resize 640x -colors 32 PNG8:doc/layout.png
