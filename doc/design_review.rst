@@ -38,8 +38,9 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - high
      - Banks unrotated in rows of three, each pin edge facing 80 um of its
        own logic or half of a 160 um shared channel.
-     - Global route of the first floorplan with no overflow in the bank
-       strips; no such run is recorded yet.
+     - Global route with no overflow in the bank strips (runs
+       grt-bank-strips): one Metal3 track still overflows in the v channel,
+       so the case is open.
    * - R4
      - ``tdo`` changes on the falling edge of ``tck``. Timed against the
        rising edge, the 50 ns budget leaves a compliant TAP no time.
@@ -85,7 +86,8 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - 52% is measured on the routed layout, and the outline is fixed at
        RTL freeze from the first full pass's routed cell area.
-     - Utilization script on the first full pass; not run yet.
+     - Utilization item of the floorplan check, at placement in every CI
+       run (55.0%, open); on the routed first full pass not run yet.
    * - R10
      - A March test on both ports of all 14 macros at once draws more than
        the functional peak, and two ports of one array at once rely on
