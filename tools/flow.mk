@@ -17,9 +17,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_NETLIST) \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
+	CTS_ARGS='$(CTS_ARGS)' \
+	CLOCK_TREE_TOOL_TCL=$(CURDIR)/tools/flow_cts.tcl \
 	$(addprefix -o ,$(FLOW_SYNTH))
 
-.PHONY: floorplan place grt flow-clean
+# The tree builder trades skew for data slack unless -max_skew bounds it, and CTS_ARGS takes
+# the place of CTS_CLUSTER_SIZE, so the fanout limit of 8 is given again. The trunk rule is
+# assigned after the tree, on the nets that the plan names.
+CTS_ARGS ?= -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+
+.PHONY: floorplan place cts grt route final flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -37,9 +44,19 @@ place: floorplan
 	$(ORFS) place
 	$(MAKE) -f tools/flow.mk $(FLOW_RESULTS)/3_place.def
 
-grt: place
+cts: place
+	$(ORFS) cts
+
+grt: cts
 	$(ORFS) grt
 	$(MAKE) -f tools/flow.mk $(FLOW_RESULTS)/5_1_grt.def
+
+route: grt
+	$(ORFS) route
+
+# the final stage writes 6_final.def and the merged GDS
+final: route
+	$(ORFS) finish
 
 # DEF copies for OpenROAD, which does not read the router's databases
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
@@ -48,6 +65,18 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# The stages' databases stay, and a stage reruns when the database before it is newer. A hook
+# is no input of its stage, so after a change to one the stage and those after it are removed.
+.PHONY: flow-from-cts flow-from-route flow-from-final
+flow-from-cts:
+	$(ORFS) clean_cts clean_route clean_finish
+
+flow-from-route:
+	$(ORFS) clean_route clean_finish
+
+flow-from-final:
+	$(ORFS) clean_finish
 
 # floorplan and scan targets on the placed design
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
