@@ -45,7 +45,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO    = 0 0
 export PDN_TCL            = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL       = $(FLOW_SCRIPTS)/supply_pins.tcl
+export POST_PDN_TCL       = $(FLOW_SCRIPTS)/grid_vias.tcl
 
 # place
 export PLACE_DENSITY                 = 0.50
@@ -60,16 +60,23 @@ export SCAN_CLK_CHAINS = 7
 export SCAN_RING_CHAIN = 7
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+export CLOCK_TRUNK_LEVELS     = 2
+export CLOCK_TRUNK_CELLS      = sg13g2_buf_* sg13g2_inv_*
+export CLOCK_MEND_BUFFER      = sg13g2_buf_8
 
 # repair
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # route
-export MIN_ROUTING_LAYER    = Metal1
-export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export MIN_ROUTING_LAYER     = Metal1
+export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
 
 # finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

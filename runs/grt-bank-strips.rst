@@ -105,6 +105,12 @@ adjustment raised by 0.05 or 0.10, as a measure of margin.
      - 1
      - 1
      - 6
+   * - 276150b
+     - final, with the planned clock tree
+     - 0
+     - 0
+     - 1
+     - 10
 
 On the current netlist the final floorplan leaves one track, on Metal3 in
 one gcell of the v channel at (964.8, 986.4) um, under the TopMetal1 strap
@@ -114,7 +120,91 @@ left at a stress of +0.05, so it is a local hole in that gcell's capacity
 tracks there. R3 is therefore not closed by this run. The layout's
 placement is in ``build/flow/place.png``.
 
-Not checked: detailed routing of the strips, and other placement draws.
 With the trial netlist the last change (keeping logic cones at placement)
 moved one track into the south region below the west gap, which shows
 that results within a few tracks are noise.
+
+The last track
+--------------
+
+The gcell at (964.8, 986.4) um lies in the v channel of the middle column,
+72 um east of its west mouth, one row above the pin edge of v region 3. No
+cell stands in it. The VDD strap on TopMetal1 above it (967.5 to 977.5 um)
+takes every VDD rail up through a stack, one every 7.56 um, whose metal5
+pad (1.46 x 0.62 um) takes three Metal5 tracks and whose metal3 pads take
+two Metal3 tracks. The router counts a horizontal edge from one gcell
+centre to the next, and the stacks at x = 972.5 um fall in the edge from
+968.4 to 975.6 um. Raising every adjustment until most gcells of the
+channel overflow shows the capacity of each edge: 9.6 tracks on that edge
+against 10.7 to 11.0 on its neighbours, and the same dip under each VDD and
+VSS strap of the channel (gcells from 979.2, 1087.2, 1101.6, 1209.6 and
+1224.0 um). The 20 nets on the
+edge are six of v region 3's own nets, five gather nets from cells in the
+channel to the gather below the v row, and seven buffered nets that cross
+all v channels. The guides show 296 horizontal nets across the channel at
+its mouth and 322 to 348 further east, so the demand has no peak there.
+
+These changes were tried on the database after the tree, or through the
+whole flow, with the stress columns above as the measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow
+     - Stress +0.05
+     - Stress +0.10
+   * - none (stock tree)
+     - 1
+     - 4
+     - 13
+   * - rail topvia1 removed under the two straps of the channel
+     - 0
+     -
+     -
+   * - metal5 tracks half a pitch off the rails (two tracks a pad)
+     - 1
+     - 5
+     - 17
+   * - straps moved by -1.0 or +1.8 um
+     - 0
+     - 2 or 3
+     - 18 or 17
+   * - straps moved by -0.5, +0.5, +1.0 or +1.3 um
+     - 1 or 2
+     -
+     -
+   * - strap pairs 23.2 um apart, centred on the taps
+     - 1
+     - 2
+     - 22
+   * - bank fences 32, 44 or 48 um deep
+     - 131, 2 or 0
+     - 538, 27 or 5
+     - 1214, 215 or 58
+   * - none (planned tree)
+     - 0
+     - 1
+     - 10
+   * - west gap 140, 155, 160 or 170 um (planned tree)
+     - 0, 1, 0 or 1
+     - 2, 2, 1 or 2
+     - 12, 12, 2 or 7
+   * - no other logic in the first 60 um of each channel
+     - 8
+     - 263
+     - 1642
+
+Removing the rail vias under the strap clears the edge, but the rails there
+then hang on the straps 122.5 um away, and the grid's drop was not
+analysed for it. Every other change moves the track from gcell to gcell or
+trades it for more tracks under stress, and none changes the capacity of
+the edge: wherever a strap stands, its stacks take one edge per gcell row.
+The track is therefore the router's last choice in a channel that runs at
+85 to 88% of its capacity near the pin edge, and no floorplan or grid
+change was kept. With the planned clock tree the same floorplan routes
+with no overflow (tightest area 88%), and detailed routing closes the
+strips without violations (run record Detailed routing).
+
+Not checked: other placement draws, and the grid's drop with fewer rail
+vias.

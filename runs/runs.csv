@@ -9,3 +9,6 @@ grt-trial-side-passages,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.58,0
 grt-trial-fences,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.49,0.00,,7,,,,bank fences 40 um deep; fences over whole channels overflowed 41443
 grt-trial-west-gap,2026-12-25,"re-pipelining trial, 52316 cells",grt,0.94,0.00,,0,,1060000,57.4,"west gap 150 um, east gap 111 um"
 grt-lanes4-final,2026-12-25,276150b,grt,0.39,0.00,0.10,1,,961000,55.0,final flow; the track is on Metal3 in the v channel; setup at global route +0.04
+grt-lanes4-last-track,2026-12-25,276150b,grt,0.04,0.00,0.10,1,,1019000,56.4,"the track is the rail stack column under the VDD strap at 972.5 um; no grid or floorplan change held it off under stress, none kept"
+cts-lanes4-plan,2026-12-25,276150b,grt,0.88,0.00,0.10,0,,1030181,56.7,"tree with a skew bound, port budgets read again after it, trunk rule on Metal4 and Metal5; clk 1.65 to 2.01 ns, skew 0.36 ns at the slow corner"
+route-lanes4,2026-12-25,276150b,final,0.78,0.00,0.04,0,0,1030383,56.7,"rail topvia1 removed beside macro strap arrays; sign-off slack, electrical, clocks, placement, routing and antenna pass"
