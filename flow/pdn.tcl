@@ -8,11 +8,16 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails, metal5 across, topmetal1 pairs every 122.5 um centred on the tap positions
+# core grid: rails, metal5 across, topmetal1 pairs every twentieth of the width, on the tap positions
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 2.58 -pitch 30.24 -offset 16.41
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 -pitch 122.5 -offset 104.92
+set die [[ord::get_db_block] getDieArea]
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set topmetal_pitch [expr {[$die dx] / 20.0 / $dbu}]
+set topmetal_offset [expr {$topmetal_pitch - 7.5 - ([$core xMin] - [$die xMin]) / double($dbu)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 -pitch $topmetal_pitch -offset $topmetal_offset
 
 # Stacks from the rails are two vias wide. Each stack takes horizontal tracks on metal3 and
 # metal5, and four-wide stacks under the strap nearest a channel mouth overflowed the v channel.
