@@ -12,3 +12,6 @@ grt-lanes4-final,2026-12-25,276150b,grt,0.39,0.00,0.10,1,,961000,55.0,final flow
 grt-lanes4-last-track,2026-12-25,276150b,grt,0.04,0.00,0.10,1,,1019000,56.4,"the track is the rail stack column under the VDD strap at 972.5 um; no grid or floorplan change held it off under stress, none kept"
 cts-lanes4-plan,2026-12-25,276150b,grt,0.88,0.00,0.10,0,,1030181,56.7,"tree with a skew bound, port budgets read again after it, trunk rule on Metal4 and Metal5; clk 1.65 to 2.01 ns, skew 0.36 ns at the slow corner"
 route-lanes4,2026-12-25,276150b,final,0.78,0.00,0.04,0,0,1030383,56.7,"rail topvia1 removed beside macro strap arrays; sign-off slack, electrical, clocks, placement, routing and antenna pass"
+freeze-2562-gap150,2026-12-25,276150b,final,0.71,0.00,,3,0,1035000,51.9,"2,562 x 1,830 um at 6 threads; north bank row not flush with the core"
+freeze-2566-gap150,2026-12-25,276150b,final,0.73,0.00,,12,0,1042000,51.8,"2,566.2 x 1,833 um at 6 threads; tightest area in the east logic"
+freeze-2566-gap225,2026-12-25,b29352f,final,0.62,0.00,,1,0,1032000,51.6,"frozen outline, west gap 225 um, 8 threads; track in the v channel"
