@@ -4,9 +4,8 @@ Dacite-SPC physical plan
 The block is a rectangle 1.4 times as wide as it is tall, with the twelve
 cluster banks in the northern half, the candidate queue in the south-west
 and the logic in the southern half. The clock enters at the south-west
-corner. The outline of 2,450 x 1,750 um holds until RTL freeze, when it is
-derived from the routed cell area of the first full pass at 52%
-utilization.
+corner. The outline is 2,566.2 x 1,833 um, derived at RTL freeze from the
+routed cell area of the first full pass at 52% utilization and 1.4:1.
 
 Sizes
 -----
@@ -30,23 +29,22 @@ Sizes
    * - Cells placed, with scan and placement repair
      - 0.961 mm2
      - Run grt-lanes4-final
-   * - Cells at global route, with tree and hold padding
-     - 1.019 mm2
-     - Run grt-lanes4-final
-   * - Core at 52%, from the global-route area
-     - 4.55 mm2
-     - (1.019 + 1.348) / 0.52
-   * - Die at 1.4:1 with the present core margins
-     - about 2,550 x 1,820 um
-     - Derived
-   * - Present die and core
-     - 2,450 x 1,750 um, core 4.197 mm2
-     - Flow settings
+   * - Cells routed, first full pass (2,450 x 1,750 um)
+     - 1.030 mm2
+     - Run route-lanes4
+   * - Core at 52%, from the routed area
+     - 4.573 mm2
+     - (1.030 + 1.348) / 0.52
+   * - Die and core at RTL freeze
+     - 2,566.2 x 1,833 um, core 2,545.92 x 1,810.62 um (4.610 mm2)
+     - Run record Outline at RTL freeze
+   * - Cells routed in the frozen outline
+     - 1.032 mm2, 51.6%
+     - Run freeze-2566-gap225
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
-another 6% by global route. The present outline therefore reads 55.0% at
-placement, and the outline grows at RTL freeze.
+another 6% by global route, and routing adds about 1% more.
 
 Macros
 ------
@@ -66,7 +64,7 @@ comparators are fenced 40 um deep in front of its pin edge, and the middle
 of each channel stays open to other logic. The macros block Metal1 to
 Metal3 and leave no whole Metal4 track across them, so wires cross a bank
 row only in the two column gaps or in the 30 um passages at the sides. The
-west gap is 150 um and the east gap 111 um, in proportion to the nets that
+west gap is 225 um and the east gap 152 um, in proportion to the nets that
 cross them: the west gap carries the u cluster bus and most read buses to
 the gather. The placer is kept out of the gaps and passages.
 
@@ -100,7 +98,7 @@ Metal1 rails run along the rows. Metal5 straps (1.2 um, pitch 30.24 um)
 run across, between the rails, and a macro grid of Metal5 straps crosses
 each SRAM's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
 TopMetal1 straps run upright in VDD and VSS pairs (10 um wide, 5 um apart,
-pitch 122.5 um), which keeps the 5 um spacing that the kit's TopMetal2 rule
+at a pitch of a twentieth of the width, 128.31 um), which keeps the 5 um spacing that the kit's TopMetal2 rule
 asks of wide lines side by side. Via stacks from the rails to TopMetal1 are
 two vias wide, to leave Metal2 to Metal4 tracks free under the straps.
 Nothing is drawn on TopMetal2. Each rail has five TopMetal1 taps on the
