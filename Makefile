@@ -43,7 +43,7 @@ all: ci
 bench: $(STAMPS)/bench
 
 $(STAMPS)/bench: FORCE
-	$(call stage,signoff run signoff/spc.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(THREADS) --out build/signoff_bench, \
+	$(call stage,signoff run signoff/spc.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) --out build/signoff_bench, \
 	  $(SIGNOFF_CONFIG) $(RTL) $(BENCH),build/signoff_bench/report.json)
 
 # synthesis
@@ -89,11 +89,94 @@ check-floorplan: place
 
 ci: bench equiv grt equiv-flow early check-floorplan netsim
 
+# sign-off: the routed layout to GDS, the whole sign-off run, the netlist simulations on the final
+# netlist, and the project's own checks of what the sign-off command does not measure. The steps
+# go on after a failure (make -k), and the target fails if any of them fails.
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST := build/owncheck/final_netlist/spc.v
+SIGNOFF_FULL := build/signoff_full
+OWN := build/owncheck
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# corners as NAME:CELL_CORNER:MACRO_CORNER, modes as NAME:SDC
+CLOCK_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
+CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bist:constraints/spc_bist.sdc
+
+.PHONY: signoff-steps final-layout signoff-full final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+
 signoff:
-	signoff run signoff/spc.toml -j $(THREADS) --out build/signoff_full
+	$(MAKE) --no-print-directory -k signoff-steps
+
+signoff-steps: final-layout signoff-full final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+
+final-layout: $(STAMPS)/layout
+	$(MAKE) --no-print-directory final
+
+signoff-full: $(STAMPS)/signoff-full
+
+$(STAMPS)/signoff-full: final-layout FORCE
+	$(call stage,signoff run signoff/spc.toml -j $(THREADS) --out $(SIGNOFF_FULL), \
+	  $(FINAL_DEF) $(FINAL_GDS) build/synth/spc.v $(SIGNOFF_CONFIG) $(SDC) $(RTL) $(BENCH),$(SIGNOFF_FULL)/report.json)
+
+$(STAMPS)/final-netlist: final-layout FORCE
+	$(call stage,mkdir -p $(dir $(FINAL_NETLIST)) \
+	  && LAYOUT_ODB=$(FINAL_ODB) LAYOUT_NETLIST=$(FINAL_NETLIST) $(LAYOUT_NETLIST) > $(OWN)/final_netlist.log 2>&1, \
+	  $(FINAL_ODB) tools/netlist.tcl,$(FINAL_NETLIST))
+
+# the netlist simulations keep their own stamps, apart from those of the global-route netlist
+final-netsim: $(STAMPS)/final-netlist
+	$(MAKE) --no-print-directory netsim STAMPS=$(OWN)/stamps NETSIM_NETLIST=$(FINAL_NETLIST) NETSIM_AFTER= \
+	  NETSIM_DIR=$(OWN)/netsim
+
+# insertion and skew at every corner and mode, on the sign-off run's extraction, else the flow's
+clock-tree: $(STAMPS)/clock-tree
+
+$(STAMPS)/clock-tree: final-layout FORCE
+	$(call stage,CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_MODES="$(CLOCK_MODES)" CLOCK_JOBS=$(THREADS) \
+	  CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics CLOCK_FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  scripts/clock_tree_run.sh $(FINAL_DEF) $(OWN)/clock_tree, \
+	  $(FINAL_DEF) $(SDC) $(SIGNOFF_FULL)/report.json $(PENDING) scripts/clock_tree_run.sh scripts/clock_tree_check.tcl, \
+	  $(OWN)/clock_tree/clock_tree.tsv)
+
+clock-trunk: $(STAMPS)/clock-trunk
+
+$(STAMPS)/clock-trunk: final-layout FORCE
+	$(call stage,TRUNK_DEF=$(FINAL_DEF) TRUNK_LEFS="$(FLOW_LEFS)" TRUNK_PENDING=signoff/pending \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/clock_trunk_check.tcl, \
+	  $(FINAL_DEF) $(PENDING) scripts/clock_trunk_check.tcl,$(FINAL_DEF))
+
+# current density of the grid, from the sign-off run's IR solution
+supply-em: $(STAMPS)/supply-em
+
+$(STAMPS)/supply-em: FORCE
+	$(call stage,mkdir -p $(OWN) && python3 scripts/supply_em.py --def $(SIGNOFF_FULL)/layout/final.def \
+	  --layout $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --cell-lef $(CELL_LEFS) --ir $(SIGNOFF_FULL)/ir --report $(SIGNOFF_FULL)/report.json --out $(OWN)/supply_em.tsv, \
+	  $(FINAL_DEF) $(SIGNOFF_FULL)/report.json $(SIGNOFF_FULL)/ir/VDD.current.csv $(SIGNOFF_FULL)/ir/VSS.current.csv \
+	  $(PENDING) scripts/supply_em.py,$(OWN)/supply_em.tsv)
+
+# design review R10: the BIST run's March test against the peak workload
+bist-power: $(STAMPS)/bist-power
+
+$(STAMPS)/bist-power: FORCE
+	$(call stage,python3 scripts/bist_power.py --config signoff/spc.toml --peak-report $(SIGNOFF_FULL)/report.json \
+	  --bench-log "$(SIGNOFF_FULL)/bench/run.test=bist.log" --out $(OWN)/bist_power --threads $(THREADS), \
+	  $(SIGNOFF_FULL)/report.json "$(SIGNOFF_FULL)/bench/run.test=bist.log" $(PENDING) scripts/bist_power.py, \
+	  $(OWN)/bist_power/run/report.json)
+
+# utilization and outline on the routed layout
+routed-floorplan: $(STAMPS)/routed-floorplan
+
+$(STAMPS)/routed-floorplan: final-layout FORCE
+	$(call stage,$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(FINAL_DEF), \
+	  $(FINAL_DEF) $(FLOW_CONFIG) $(PENDING) scripts/floorplan_check.tcl,$(FINAL_DEF))
 
 clean:
-	rm -rf $(STAMPS) build/synth build/equiv build/signoff_bench build/signoff_early build/signoff_full
+	rm -rf $(STAMPS) build/synth build/equiv build/signoff_bench build/signoff_early build/signoff_full build/owncheck build/netsim
 	$(MAKE) --no-print-directory flow-clean
 
 # netlist simulations: scan shift, unknowns after reset, BIST replay

@@ -91,6 +91,10 @@ set topmetal2 [$tech findLayer TopMetal2]
 set topmetal1 [$tech findLayer TopMetal1]
 set on_topmetal2 0
 set high_signal 0
+# routed wires are read step by step, since the Tcl binding has no list of a wire's shapes
+set decoder [odb::dbWireDecoder]
+set layer_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
@@ -107,8 +111,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$step in $layer_steps && [$decoder getLayer] ne "NULL"
+          && [[$decoder getLayer] getRoutingLevel] > $top_layer} {
         incr high_signal
       }
     }
