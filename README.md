@@ -10,50 +10,57 @@ times.
 
 ![Placed layout: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between](doc/layout.png)
 
-The picture is the placed design of the CI run of commit 420bfcb, drawn by
-`make readme-picture` (`scripts/layout_picture.tcl`).
+The picture is the placed design of commit b29352f in the frozen outline,
+drawn by `make readme-picture` (`scripts/layout_picture.tcl`).
 
 ## Targets and figures
 
-Figures come from the commits named in the last column; RTL and flow
-settings are unchanged since then unless a row says otherwise. Layout runs
-are listed in `runs/runs.csv` with a record of each in `runs/`.
+Unless a row says otherwise, the figures are from the layout of commit
+b29352f (RTL frozen at commit 276150b, outline 2,566.2 x 1,833 um), and the
+sign-off figures from the whole sign-off run of that layout (run record
+Whole sign-off run of the frozen outline), whose DRC check had not finished
+when these figures were written. Layout runs are listed in `runs/runs.csv`
+with a record of each in `runs/`.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Core clock, placed worst setup slack (slow corner, 5% OCV, 0.2 ns, scan and clock gates in) | 7.5 ns; -0.375 ns or better at placement | +0.39 ns, TNS 0 | grt-lanes4-final, CI of 420bfcb |
-| Routed timing, setup and hold in func, shift and bist at slow and fast corners | slack not negative | not run yet | |
-| Throughput: interval x lanes | 64 or less | 16 x 4 = 64 | bench `test=workload`, 44249ce |
-| Latency less 64 / lanes | 32 or less | 44 - 16 = 28 | bench `test=latency`, 44249ce |
+| Setup, func and bist, slow corner, 5% OCV, extracted | slack not negative at 7.5 ns | +0.606 ns | whole sign-off, b29352f |
+| Setup, shift (40 ns), slow corner | not negative | +1.975 ns | whole sign-off, b29352f |
+| Hold, every mode, fast and slow corner | not negative | +0.057 ns (fast), +0.072 ns (slow) | whole sign-off, b29352f |
+| Placed worst setup slack, scan and clock gates in | -0.375 ns or better | +0.39 ns | grt-lanes4-final |
+| Clock insertion and skew, clk, every corner and mode, macros' clock pins included | 3.0 ns, 0.6 ns | 1.63 to 2.03 ns, 0.40 ns (slow) on the first-pass layout; 1.61 to 2.11 ns, 0.50 ns on the frozen one (flow's parasitics) | `make clock-tree` |
+| Clock trunk, root and top two levels | twice minimum width, Metal4 and Metal5 | 0.40 um (twice 0.20 um) on every trunk net | `make clock-trunk` |
+| Throughput: interval x lanes | 64 or less | 16 x 4 = 64 | bench `test=workload` |
+| Latency less 64 / lanes | 32 or less | 44 - 16 = 28 | bench `test=latency` |
 | Pair lanes | 4 to 16 | 4 | Specification, section Size and lane count |
 | Cells at synthesis | about 31,000 (corrected estimate 46,000) | 46,248 (44,134 without buffers), 0.779 mm2 | `make synth`, 276150b |
-| Global route overflow in the bank strips (design review R3) | none | 1 track on Metal3 in the v channel | grt-lanes4-final |
-| Utilization on the routed layout | 52% | 55.0% placed, 56.4% at global route | grt-lanes4-final |
-| Outline | 1.4:1, fixed at RTL freeze | 2,450 x 1,750 um (plan, until freeze) | flow/config.mk |
-| Clock insertion and skew | 3.0 ns and 0.6 ns or less | not run yet | |
-| Static IR drop, supply EM | 1.6% at peak power; 35% of the DC limit | not run yet | |
-| Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | floorplan check, CI of 420bfcb |
-| Bench on the RTL | every run passes | 11 of 11 | `signoff --only bench`, 44249ce |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants`, 44249ce |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, 276150b |
-| Equivalence, synthesized and global-routed netlists against the RTL | proved | both equivalent | CI of 44249ce |
-| Scan shift through every chain | 8 chains intact | 8 of 8 (1,175 or 1,176 registers, 470 on ring_clk) | `make netsim`, CI of 44249ce |
-| BIST sequence in SVF replayed on the netlist | every macro passes | passes; fails on a broken macro model as it must | `make netsim`, CI of 44249ce |
-| DRC, LVS, antennas | clean | not run yet | |
+| Utilization on the routed layout | 52% | 51.6% | freeze-2566-gap225 |
+| Outline | 1.4:1, fixed at RTL freeze | 2,566.2 x 1,833 um, 1.400 | run record Outline at RTL freeze |
+| Global route overflow in the bank strips (design review R3) | none | 1 track in the v channel; detailed routing clean | freeze-2566-gap225 |
+| Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off, b29352f |
+| DRC (main and extra rules) | none | not finished | whole sign-off, b29352f |
+| Static IR drop at the peak workload's power | 1.6% | 0.46% VDD, 0.50% VSS | whole sign-off, b29352f |
+| Supply EM at peak power | 35% of the DC limit | 16.6% (VSS, Metal1 rail) on the first-pass layout | `make supply-em` |
+| BIST power against the peak workload (R10) | below | 54.84 mW against 47.86 mW: over | `make bist-power`, first-pass layout |
+| Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | floorplan check |
+| Bench, gate-level runs, coverage, mutants | pass; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; coverage passed; 26 of 30 and 16 of 20 | whole sign-off and CI |
+| Equivalence, structure, crossings | proved, clean | all passed | whole sign-off, b29352f |
+| Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make netsim` on the final netlist |
 
 ## Closed and open
 
-Closed: the specification, interface reference and review table; the full
-RTL at four lanes with its bench, model, mutants and coverage; constraints
-by mode; synthesis with registers and clock gates kept; the floorplan,
-grid, pins and scan through global route with placed timing met; the CI
-checks below.
+Closed: the specification, interface reference, physical plan and review
+table; the full RTL at four lanes, frozen at commit 276150b, with its bench,
+model, coverage and mutants; constraints by mode; synthesis; the floorplan,
+grid, pins, scan, clock tree, routing and GDS; the CI checks; every
+sign-off check that has finished on the frozen layout.
 
-Open, each with its figure above: the last global-route track in the v
-channel (R3); utilization against 52%, listed in `signoff/pending` until
-the outline is derived at RTL freeze; the clock tree, routing, GDS and the
-whole sign-off run; IR, EM, power of the BIST run (R10), `tdo` margin (R4).
-The block is not signed off.
+Open: DRC of the frozen layout (the run was still in the kit's extra
+rules); BIST power over the peak workload's (R10, listed in
+`signoff/pending`); one global-route track in the v channel (R3), although
+detailed routing is clean; the figure of the `tdo` margin (R4); EM and the
+clock tree figures still to be taken from a whole run of the frozen layout.
+The block is not signed off: no run has yet given SIGNOFF PASS.
 
 ## Using the repository
 
@@ -63,7 +70,7 @@ lock,design,bench,mutants`, synthesis and its equivalence check, the layout
 flow through global route, the equivalence check of that netlist, `signoff
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
-takes about ten minutes at six threads. `make signoff` runs the whole
+takes about ten minutes at eight threads. `make signoff` runs the whole
 sign-off. Each stage reruns only when the content of its inputs changes.
 
 The project needs the sign-off command `signoff`, which judges every
