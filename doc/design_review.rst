@@ -48,7 +48,8 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - None to the limit. The constraints count the budget back from the
        falling edge, and the outside's real margin is stated from the
        routed run.
-     - Sign-off timing of ``tdo`` in every mode; not run yet.
+     - Sign-off timing in every mode passes (whole sign-off run of the
+       frozen outline); the outside's margin on ``tdo`` is not yet quoted.
    * - R5
      - An event that reaches its slot while the gather still reads the
        older event, or that starts inside a reset or a BIST run, is stored
@@ -86,16 +87,17 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - 52% is measured on the routed layout, and the outline is fixed at
        RTL freeze from the first full pass's routed cell area.
-     - Utilization item of the floorplan check, at placement in every CI
-       run (55.0%, open); on the routed first full pass not run yet.
+     - Utilization item of the floorplan check: 56.7% on the routed first
+       full pass, from which the outline was derived at RTL freeze; 51.6%
+       on the routed frozen outline.
    * - R10
      - A March test on both ports of all 14 macros at once draws more than
        the functional peak, and two ports of one array at once rely on
        conflict handling that the macro lacks.
      - medium
      - One port at a time, in groups of at most four macros.
-     - Power run of the BIST workload against the peak workload; not run
-       yet.
+     - Power of the BIST run against the peak workload's (``make
+       bist-power``): 54.84 mW against 47.86 mW, so the case is open.
    * - R11
      - The loaders counted tag wraps on their own. When a core reset ends
        with the u stream at tag 255 and the v stream already at 0, one
