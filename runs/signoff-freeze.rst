@@ -32,9 +32,11 @@ finished when this record was written passed::
    PASS  gatesim      22 of 22 items passed
    PASS  lvs          10 of 10 items passed
 
-The DRC check, which runs the kit's main and extra rule decks, and the
-checks after it (mutants, goals, record) had not finished, so there is no
-verdict yet; the run's figures are therefore not yet in runs/signoff.csv.
+Mutants passed after these (26 of 30 and 16 of 20). The DRC check runs the
+kit's main deck and six extra decks: the main deck's front-end, back-end
+and well parts and extra decks 1 and 2 wrote reports with no marker, while
+extra decks 0, 3, 4 and 5 were still running after half an hour, so there
+is no DRC verdict and the goals and record checks had not run either; the run's figures are therefore not yet in runs/signoff.csv.
 The earlier whole run on the first-pass layout (2,450 x 1,750 um) passed
 the same checks and mutants, and was also still in DRC.
 
@@ -56,5 +58,5 @@ the same checks and mutants, and was also still in DRC.
    * - Static IR drop, VDD and VSS
      - 0.46% and 0.50% (limit 1.6%)
 
-Not checked in this record: DRC, the goals and the record check, and the
+Not checked in this record: the unfinished DRC decks, the goals and the record check, and the
 margin that ``tdo`` leaves the outside (design review R4).

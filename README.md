@@ -38,7 +38,7 @@ with a record of each in `runs/`.
 | Outline | 1.4:1, fixed at RTL freeze | 2,566.2 x 1,833 um, 1.400 | run record Outline at RTL freeze |
 | Global route overflow in the bank strips (design review R3) | none | 1 track in the v channel; detailed routing clean | freeze-2566-gap225 |
 | Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off, b29352f |
-| DRC (main and extra rules) | none | not finished | whole sign-off, b29352f |
+| DRC (main and extra rules) | none | no marker from the main deck (front end, back end, wells) and extra decks 1 and 2; extra decks 0, 3, 4 and 5 unfinished, so no verdict | whole sign-off, b29352f |
 | Static IR drop at the peak workload's power | 1.6% | 0.46% VDD, 0.50% VSS | whole sign-off, b29352f |
 | Supply EM at peak power | 35% of the DC limit | 16.6% (VSS, Metal1 rail) on the first-pass layout | `make supply-em` |
 | BIST power against the peak workload (R10) | below | 54.84 mW against 47.86 mW: over | `make bist-power`, first-pass layout |
