@@ -111,7 +111,7 @@ CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bis
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+signoff-steps: final-layout signoff-full final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -186,3 +186,6 @@ include tools/netsim.mk
 readme-picture: place
 	$(MAKE) --no-print-directory picture PICTURE_PNG=build/layout_full.png
 	convert build/layout_full.png -resize 640x -colors 32 PNG8:doc/layout.png
+
+# hand-off views: GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract
+include scripts/views.mk

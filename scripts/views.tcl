@@ -1,0 +1,137 @@
+foreach name {VIEWS_DIR VIEWS_OUTPUTS VIEWS_LEFS} {
+  if {![info exists env($name)] || $env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set out $env(VIEWS_DIR)
+set outputs $env(VIEWS_OUTPUTS)
+set corner [expr {[info exists env(VIEWS_CORNER)] ? $env(VIEWS_CORNER) : ""}]
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set for $::outputs"
+  }
+  return $::env($name)
+}
+
+proc need {name} {
+  foreach file [setting $name] {
+    if {![file readable $file]} {
+      error "cannot read $file"
+    }
+  }
+  return $::env($name)
+}
+
+proc readable {file} {
+  if {![file isfile $file] || [file size $file] == 0} {
+    error "$file is missing or empty"
+  }
+}
+
+# an SDC with its project files inlined and the driving cells left out
+proc model_sdc {file} {
+  set text ""
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+      append text [model_sdc $included]
+      continue
+    }
+    append text $line "\n"
+  }
+  close $channel
+  return $text
+}
+
+# read back: the abstract and every Liberty must load and describe the block
+if {$outputs eq "check"} {
+  set lefs [need VIEWS_LEFS]
+  read_lef [lindex $lefs 0]
+  readable $out/spc.lef
+  read_lef $out/spc.lef
+  set master [[ord::get_db] findMaster spc]
+  if {$master eq "NULL"} {
+    error "$out/spc.lef holds no macro spc"
+  }
+  set lef_pins [llength [$master getMTerms]]
+  puts "lef: spc [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um, $lef_pins pins"
+
+  foreach name [setting VIEWS_CORNERS] {
+    readable $out/spc_$name.lib
+    read_liberty $out/spc_$name.lib
+    set cell [get_lib_cells -quiet spc_$name/spc]
+    if {$cell eq ""} {
+      error "$out/spc_$name.lib holds no cell spc"
+    }
+    set lib_pins [llength [get_lib_pins -of_objects $cell]]
+    puts "liberty $name: cell spc, $lib_pins pins"
+    readable $out/spc_$name.spef
+  }
+
+  foreach name [setting VIEWS_MODES] {
+    readable $out/spc_$name.sdc
+  }
+  readable $out/spc.gds
+  readable $out/spc.v
+  foreach fill $fill_cells {
+    if {![catch {exec grep -q -w $fill $out/spc.v}]} {
+      error "$out/spc.v still holds $fill"
+    }
+  }
+  puts "views: all read back"
+  exit 0
+}
+
+# layout
+foreach lef [need VIEWS_LEFS] {
+  read_lef $lef
+}
+foreach lib [need VIEWS_LIBS] {
+  read_liberty $lib
+}
+read_def [need VIEWS_DEF]
+
+# netlist without fill
+if {"netlist" in $outputs} {
+  write_verilog -remove_cells $fill_cells $out/spc.v
+}
+
+if {"lef" in $outputs} {
+  write_abstract_lef -bloat_occupied_layers $out/spc.lef
+}
+
+# parasitics, extracted at this corner, or read from a file that an earlier session wrote
+if {"spef" in $outputs} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file [need VIEWS_RULES]
+  write_spef $out/spc_$corner.spef
+  read_spef $out/spc_$corner.spef
+} elseif {[info exists env(VIEWS_SPEF)] && $env(VIEWS_SPEF) ne ""} {
+  read_spef [need VIEWS_SPEF]
+}
+
+# the constraints follow the built tree, so the port budgets take their reference pins from it
+set ::clock_tree_built 1
+
+# timing model, without the input driver, which write_timing_model would add to every arc
+if {"liberty" in $outputs} {
+  set model $out/work/spc_func_$corner.sdc
+  file mkdir [file dirname $model]
+  set channel [open $model w]
+  puts -nonewline $channel [model_sdc [need VIEWS_SDC]]
+  close $channel
+  source $model
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name spc_$corner -cell_name spc $out/spc_$corner.lib
+}
+
+if {"sdc" in $outputs} {
+  source [need VIEWS_SDC]
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/spc_$env(VIEWS_MODE).sdc
+}
