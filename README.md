@@ -59,19 +59,24 @@ Open: DRC of the frozen layout (the run was still in the kit's extra
 rules); BIST power over the peak workload's (R10, listed in
 `signoff/pending`); one global-route track in the v channel (R3), although
 detailed routing is clean; the figure of the `tdo` margin (R4); EM and the
-clock tree figures still to be taken from a whole run of the frozen layout.
+clock tree figures still to be taken from a whole run of the frozen layout;
+the hand-off Liberty models are not yet compared with flat timing, and their
+three SPEFs share one RC model.
 The block is not signed off: no run has yet given SIGNOFF PASS.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs `signoff run signoff/spc.toml --only
-lock,design,bench,mutants`, synthesis and its equivalence check, the layout
-flow through global route, the equivalence check of that netlist, `signoff
+lock,design,bench,coverage,mutants`, synthesis and its equivalence check,
+the layout flow through the clock tree and global route, the equivalence check of that netlist, `signoff
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
 takes about ten minutes at eight threads. `make signoff` runs the whole
-sign-off. Each stage reruns only when the content of its inputs changes.
+sign-off, the project's own checks and the hand-off views (`make views`:
+GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract, in
+`build/views/`). Each stage reruns only when the content of its inputs
+changes.
 
 The project needs the sign-off command `signoff`, which judges every
 result; only SIGNOFF PASS is signed off. The team tools that synthesize,
