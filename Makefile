@@ -164,8 +164,8 @@ bist-power: $(STAMPS)/bist-power
 
 $(STAMPS)/bist-power: FORCE
 	$(call stage,python3 scripts/bist_power.py --config signoff/spc.toml --peak-report $(SIGNOFF_FULL)/report.json \
-	  --bench-log "$(SIGNOFF_FULL)/bench/run.test=bist.log" --out $(OWN)/bist_power --threads $(THREADS), \
-	  $(SIGNOFF_FULL)/report.json "$(SIGNOFF_FULL)/bench/run.test=bist.log" $(PENDING) scripts/bist_power.py, \
+	  --out $(OWN)/bist_power --threads $(THREADS), \
+	  $(SIGNOFF_FULL)/report.json $(SIGNOFF_CONFIG) $(PENDING) scripts/bist_power.py, \
 	  $(OWN)/bist_power/run/report.json)
 
 # utilization and outline on the routed layout

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# The sign-off command measures the peak workload. Its power check runs again on a configuration
-# that adds a [power] section to the project's own, pointing at the BIST run and its March window.
+# The sign-off command measures the peak workload over the window that its run prints. Its power
+# check runs again on a copy of the project's configuration whose [power] names the BIST run,
+# which prints its March window under the same figure names.
 
 import argparse
 import json
@@ -42,9 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="the project's sign-off configuration")
     parser.add_argument("--peak-report", required=True, help="report.json of the whole sign-off run")
-    parser.add_argument("--bench-log", required=True, help="the BIST run's log from that sign-off run")
     parser.add_argument("--run", default="test=bist")
-    parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True, help="folder for the configuration and the power run")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--pending", default="signoff/pending", help="open items; rows whose key has no colon")
@@ -54,24 +53,20 @@ def main():
     try:
         peak, _, peak_layout = power_figure(args.peak_report, "peak workload")
 
-        # the first BIST run's window, from the engine's start and end cycles on clk
-        log = Path(args.bench_log)
-        if not log.is_file():
-            raise Unreadable(f"{log} is missing")
-        match = re.search(r"BIST run seen from cycle (\d+) to (\d+)", log.read_text())
-        if not match:
-            raise Unreadable(f"{log}: no line with the BIST run's cycles")
-        design = json.loads(Path(args.design).read_text())
-        period = next((clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"), None)
-        if period is None:
-            raise Unreadable(f"{args.design}: no clk")
-        start, end = (int(cycle) * period for cycle in match.groups())
-
+        # the project's configuration with the BIST run in place of the workload
+        text = Path(args.config).read_text()
+        power = re.search(r"^\[power\]\n(?:[^\[\n].*\n|\n)*", text, re.M)
+        if not power:
+            raise Unreadable(f"{args.config} has no [power] table")
+        table = power.group(0)
+        workload = re.search(r'^workload = "[^"]*"$', table, re.M)
+        if not workload or "from_ns" not in table or "to_ns" not in table:
+            raise Unreadable(f"{args.config}: [power] names no workload and window")
+        table = table.replace(workload.group(0), f'workload = "{args.run}"')
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         config = out / "bist_power.toml"
-        config.write_text(f'include = "{args.config}"\n\n'
-                          f'[power]\nworkload = "{args.run}"\nfrom_ns = {start:.1f}\nto_ns = {end:.1f}\n')
+        config.write_text(text.replace(power.group(0), table))
         run = subprocess.run(["signoff", "run", str(config), "--only", "power", "-j", args.threads,
                               "--out", str(out / "run")], capture_output=True, text=True)
         (out / "run.log").write_text(run.stdout + run.stderr)
@@ -86,7 +81,7 @@ def main():
 
     for note in notes:
         print(f"note: {note}")
-    line = f"BIST run {bist:.2f} mW from {start:.0f} to {end:.0f} ns, peak workload {peak:.2f} mW"
+    line = f"BIST run {bist:.2f} mW, peak workload {peak:.2f} mW, each over its printed window"
     reason = open_item(args.pending, args.key)
     if bist < peak and reason:
         print(f"FAIL {line}, but {args.key} is still listed as open")

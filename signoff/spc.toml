@@ -21,6 +21,12 @@ sdc = ["constraints/spc_bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# peak workload power over its steady stretch, without the configuration and drain around it
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # the functional ports keep their budgets while the core clock shifts at 40 ns
 [[timing.port]]
 name = ["cand_valid", "cand_data", "cand_ready"]
