@@ -106,21 +106,29 @@ CELL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.l
 CLOCK_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
 CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bist:constraints/spc_bist.sdc
 
-.PHONY: signoff-steps final-layout signoff-full final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+.PHONY: signoff-steps final-layout signoff-full drc-extra final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views
+signoff-steps: final-layout signoff-full drc-extra final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
 
 signoff-full: $(STAMPS)/signoff-full
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 $(STAMPS)/signoff-full: final-layout FORCE
-	$(call stage,signoff run signoff/spc.toml -j $(THREADS) --out $(SIGNOFF_FULL), \
+	$(call stage,signoff run signoff/spc.toml -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS), \
 	  $(FINAL_DEF) $(FINAL_GDS) build/synth/spc.v $(SIGNOFF_CONFIG) $(SDC) $(RTL) $(BENCH),$(SIGNOFF_FULL)/report.json)
+
+# the kit's extra DRC rules, which the whole run leaves out
+drc-extra: $(STAMPS)/drc-extra
+
+$(STAMPS)/drc-extra: final-layout FORCE
+	$(call stage,signoff run signoff/spc_drc_extra.toml --only drc -j $(THREADS) --out build/signoff_drc, \
+	  $(FINAL_GDS) $(FINAL_DEF) signoff/spc_drc_extra.toml signoff/spc.limits.toml,build/signoff_drc/report.json)
 
 $(STAMPS)/final-netlist: final-layout FORCE
 	$(call stage,mkdir -p $(dir $(FINAL_NETLIST)) \

@@ -21,6 +21,11 @@ sdc = ["constraints/spc_bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's extra rules take hours on this die, so the whole run leaves them out, as a release of
+# over 10,000 cells does, and make drc-extra runs them on the same GDS (spc_drc_extra.toml).
+[decks]
+extra_rules = false
+
 # peak workload power over its steady stretch, without the configuration and drain around it
 [power]
 workload = "test=workload"
