@@ -38,9 +38,9 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - high
      - Banks unrotated in rows of three, each pin edge facing 80 um of its
        own logic or half of a 160 um shared channel.
-     - Global route with no overflow in the bank strips (runs
-       grt-bank-strips): one Metal3 track still overflows in the v channel,
-       so the case is open.
+     - Global route with no overflow in the bank strips: the frozen layout's
+       final global route has none (run record Global route of the bank
+       strips, section Final overflow of the frozen outline).
    * - R4
      - ``tdo`` changes on the falling edge of ``tck``. Timed against the
        rising edge, the 50 ns budget leaves a compliant TAP no time.
@@ -48,8 +48,10 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - None to the limit. The constraints count the budget back from the
        falling edge, and the outside's real margin is stated from the
        routed run.
-     - Sign-off timing in every mode passes (whole sign-off run of the
-       frozen outline); the outside's margin on ``tdo`` is not yet quoted.
+     - Sign-off timing of ``tdo`` in every mode: 48.9 ns left to the
+       outside before the next rising edge at the slow corner (whole
+       sign-off run of the frozen outline; Dacite-SPC interface
+       reference, section TAP).
    * - R5
      - An event that reaches its slot while the gather still reads the
        older event, or that starts inside a reset or a BIST run, is stored

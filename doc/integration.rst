@@ -55,7 +55,8 @@ own insertion delay is matched by the neighbours' arrival.
 
 ``tdo`` changes on the falling edge of ``tck``. Its budget is counted back
 from the falling edge that follows the next rising edge, so the output
-settles before the next TAP samples it.
+settles before the next TAP samples it. The routed block leaves 48.9 ns of
+the half period to the chip (Dacite-SPC interface reference, section TAP).
 
 Supply
 ------

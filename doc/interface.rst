@@ -254,6 +254,12 @@ bit first, from ``tdi`` into the most significant bit. ``tdo`` changes on
 the falling edge of ``tck``: in Shift-IR and Shift-DR it takes bit 0 of the
 selected register, and elsewhere it holds. ``trst_n`` sets it to 0.
 
+On the routed layout ``tdo`` is valid 48.9 ns before the next rising edge of
+``tck`` at the slow corner, with the 0.2 ns setup uncertainty already taken,
+and changes no earlier than 0.24 ns after the falling edge at the fast
+corner (sign-off timing, every mode). The 48.9 ns is the outside's margin
+for the wiring to the next TAP and its setup time.
+
 .. list-table:: Instructions
    :header-rows: 1
    :widths: 10 18 8 60

@@ -58,21 +58,23 @@ east logic. The gaps were set in proportion to the nets that cross them
      - 51.8%
    * - 2,566.2 x 1,833, 225 um
      - 6
-     - 1
+     - 0
      - 0
      - +0.62 ns
      - 51.6%
    * - 2,566.2 x 1,833, 225 um
      - 8
-     - 1
+     - 0
      - 0
      - +0.62 ns
      - 51.6%
 
-The remaining track is in the v channel near (1,080, 1,120) um, where the
-grid's rail stacks under a TopMetal1 strap take capacity from one gcell
-edge (run record Global route of the bank strips). Detailed routing closes
-with no violation in every run above.
+With the 225 um west gap the final global route has no overflow at either
+thread count. One Metal3 edge in the v channel near (1,030, 1,105) um is
+still over at the fifth congestion iteration and is cleared by the sixth.
+That snapshot was first taken for the final figure (run record Global route
+of the bank strips, section Final overflow of the frozen outline). Detailed
+routing closes with no violation in every run above.
 
 Not checked here: sign-off timing, IR and DRC of the frozen outline, which
 the whole sign-off run of commit b29352f gives.

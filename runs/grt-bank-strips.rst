@@ -208,3 +208,29 @@ strips without violations (run record Detailed routing).
 
 Not checked: other placement draws, and the grid's drop with fewer rail
 vias.
+
+Final overflow of the frozen outline
+------------------------------------
+
+The router writes a congestion snapshot every five iterations of its
+congestion loop, and a final report only when overflow is left at the end.
+The frozen layout's figure of one track (run freeze-2566-gap225) came from
+the snapshot at the fifth iteration, one Metal3 edge of the v channel at
+(1,029.6, 1,101.6) um with a capacity of 20 and a usage of 21. The sixth
+iteration clears it, and the final congestion table reads no overflow on any
+layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal3          519486        158575           30.53%             0 /  0 /  0
+   Total          2662044        535107           20.10%             0 /  0 /  0
+
+The incremental routes after repair and antenna repair wrote no congestion
+report either. Every kept run that ends with overflow (the experiments of the
+last-track table, and the 150 um west gap of the frozen outline with 12
+tracks) shows it in its final table and in those reports. The frozen layout
+therefore meets R3 at 6 and at 8 threads.
+
+Runs before the freeze were read the same way, and their folders were not
+kept, so their overflow of one track may also have been a snapshot. The
+capacity measurements of the last-track section do not depend on it.
+

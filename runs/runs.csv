@@ -14,4 +14,4 @@ cts-lanes4-plan,2026-12-25,276150b,grt,0.88,0.00,0.10,0,,1030181,56.7,"tree with
 route-lanes4,2026-12-25,276150b,final,0.78,0.00,0.04,0,0,1030383,56.7,"rail topvia1 removed beside macro strap arrays; sign-off slack, electrical, clocks, placement, routing and antenna pass"
 freeze-2562-gap150,2026-12-25,276150b,final,0.71,0.00,,3,0,1035000,51.9,"2,562 x 1,830 um at 6 threads; north bank row not flush with the core"
 freeze-2566-gap150,2026-12-25,276150b,final,0.73,0.00,,12,0,1042000,51.8,"2,566.2 x 1,833 um at 6 threads; tightest area in the east logic"
-freeze-2566-gap225,2026-12-25,b29352f,final,0.62,0.00,,1,0,1032000,51.6,"frozen outline, west gap 225 um, 8 threads; track in the v channel"
+freeze-2566-gap225,2026-12-25,b29352f,final,0.62,0.00,,0,0,1032000,51.6,"frozen outline, west gap 225 um, 8 threads; one Metal3 edge of the v channel over at the fifth congestion iteration, cleared by the sixth"
