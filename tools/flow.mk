@@ -54,9 +54,15 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# the final stage writes 6_final.def and the merged GDS
+# The final stage writes 6_final.def and the merged GDS. The flow's GDS merge depends on a phony
+# check and so runs on every call, and each merge stamps new dates into the file, which would
+# change the content that later stages are keyed on. It runs only when routing is newer.
 final: route
-	$(ORFS) finish
+	@if [ $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	  echo "final: 6_final.gds is newer than 5_route.odb"; \
+	else \
+	  $(ORFS) finish; \
+	fi
 
 # DEF copies for OpenROAD, which does not read the router's databases
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
