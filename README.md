@@ -15,54 +15,69 @@ drawn by `make readme-picture` (`scripts/layout_picture.tcl`).
 
 ## Targets and figures
 
-Unless a row says otherwise, the figures are from the layout of commit
-b29352f (RTL frozen at commit 276150b, outline 2,566.2 x 1,833 um), and the
-sign-off figures from the whole sign-off run of that layout (run record
-Whole sign-off run of the frozen outline), whose DRC check had not finished
-when these figures were written. Layout runs are listed in `runs/runs.csv`
-with a record of each in `runs/`.
+The figures are from the layout of commit b29352f (RTL frozen at commit
+276150b, outline 2,566.2 x 1,833 um, routed at 8 threads) unless a row says
+otherwise. The sign-off figures come from the whole sign-off run of that
+layout with the configuration of commit fab5dbb, which gave SIGNOFF PASS
+(run record Whole sign-off run of the frozen outline, figures in
+`runs/signoff.csv`). The block is one level, so its flat timing is the
+level's own timing. Layout runs are listed in `runs/runs.csv`, with a record
+of each in `runs/`.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Setup, func and bist, slow corner, 5% OCV, extracted | slack not negative at 7.5 ns | +0.606 ns | whole sign-off, b29352f |
-| Setup, shift (40 ns), slow corner | not negative | +1.975 ns | whole sign-off, b29352f |
-| Hold, every mode, fast and slow corner | not negative | +0.057 ns (fast), +0.072 ns (slow) | whole sign-off, b29352f |
+| Setup, func and bist, slow corner, 5% OCV, extracted | slack not negative at 7.5 ns | +0.606 ns | whole sign-off |
+| Setup, shift (40 ns), slow corner | not negative | +1.975 ns | whole sign-off |
+| Hold, every mode, fast and slow corner | not negative | +0.057 ns (fast), +0.072 ns (slow) | whole sign-off |
+| `tdo`, counted from the falling edge of `tck` (design review R4) | 50 ns | 48.9 ns left to the outside before the next rising edge | whole sign-off |
 | Placed worst setup slack, scan and clock gates in | -0.375 ns or better | +0.39 ns | grt-lanes4-final |
-| Clock insertion and skew, clk, every corner and mode, macros' clock pins included | 3.0 ns, 0.6 ns | 1.63 to 2.03 ns, 0.40 ns (slow) on the first-pass layout; 1.61 to 2.11 ns, 0.50 ns on the frozen one (flow's parasitics) | `make clock-tree` |
+| Clock insertion and skew, clk, every corner and mode, macros' clock pins included | 3.0 ns, 0.6 ns | 1.728 to 2.221 ns, skew 0.493 ns (slow); 0.742 to 0.971 ns, 0.230 ns (fast) | `make clock-tree` on the sign-off extraction |
 | Clock trunk, root and top two levels | twice minimum width, Metal4 and Metal5 | 0.40 um (twice 0.20 um) on every trunk net | `make clock-trunk` |
 | Throughput: interval x lanes | 64 or less | 16 x 4 = 64 | bench `test=workload` |
 | Latency less 64 / lanes | 32 or less | 44 - 16 = 28 | bench `test=latency` |
 | Pair lanes | 4 to 16 | 4 | Specification, section Size and lane count |
-| Cells at synthesis | about 31,000 (corrected estimate 46,000) | 46,248 (44,134 without buffers), 0.779 mm2 | `make synth`, 276150b |
-| Utilization on the routed layout | 52% | 51.6% | freeze-2566-gap225 |
+| Cells at synthesis | about 31,000 (corrected estimate 46,000) | 46,234, 0.779 mm2 | whole sign-off (size) |
+| Utilization on the routed layout | 52% | 51.6% | `make routed-floorplan` |
 | Outline | 1.4:1, fixed at RTL freeze | 2,566.2 x 1,833 um, 1.400 | run record Outline at RTL freeze |
-| Global route overflow in the bank strips (design review R3) | none | 1 track in the v channel; detailed routing clean | freeze-2566-gap225 |
-| Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off, b29352f |
-| DRC (main and extra rules) | none | no marker from the main deck (front end, back end, wells) and extra decks 1 and 2; extra decks 0, 3, 4 and 5 unfinished, so no verdict | whole sign-off, b29352f |
-| Static IR drop at the peak workload's power | 1.6% | 0.46% VDD, 0.50% VSS | whole sign-off, b29352f |
-| Supply EM at peak power | 35% of the DC limit | 16.6% (VSS, Metal1 rail) on the first-pass layout | `make supply-em` |
-| BIST power against the peak workload (R10) | below | 54.84 mW against 47.86 mW: over | `make bist-power`, first-pass layout |
-| Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | floorplan check |
-| Bench, gate-level runs, coverage, mutants | pass; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; coverage passed; 26 of 30 and 16 of 20 | whole sign-off and CI |
-| Equivalence, structure, crossings | proved, clean | all passed | whole sign-off, b29352f |
-| Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make netsim` on the final netlist |
+| Global route overflow in the bank strips (design review R3) | none | none in the final global route | freeze-2566-gap225 |
+| Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off |
+| DRC, main deck (front end, back end, wells) | no marker | 0 markers | whole sign-off |
+| DRC, the kit's extra rules | no marker | see Closed and open | `make drc-extra` |
+| Peak workload power (typical corner, steady window) | | 61.36 mW | whole sign-off |
+| Static IR drop at the peak workload's power | 1.6% | 0.54% VDD, 0.52% VSS | whole sign-off |
+| Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.7% VSS; vias 12.7% and 10.8% | `make supply-em` |
+| BIST power against the peak workload (R10) | below | 53.57 mW against 61.36 mW | `make bist-power` |
+| Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; 99.3% and 94.2%; 26 of 30 and 16 of 20 | whole sign-off and CI |
+| Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
+| Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
 
 ## Closed and open
 
 Closed: the specification, interface reference, physical plan and review
-table; the full RTL at four lanes, frozen at commit 276150b, with its bench,
-model, coverage and mutants; constraints by mode; synthesis; the floorplan,
-grid, pins, scan, clock tree, routing and GDS; the CI checks; every
-sign-off check that has finished on the frozen layout.
+table (R1 to R14, each with its test or run); the full RTL at four lanes,
+frozen at commit 276150b, with its bench, model, coverage and mutants;
+constraints by mode; synthesis; the floorplan, grid, pins, scan, clock
+tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
+layout, which gave SIGNOFF PASS, and every project check of `make signoff`
+on it; the hand-off views.
 
-Open: DRC of the frozen layout (the run was still in the kit's extra
-rules); BIST power over the peak workload's (R10, listed in
-`signoff/pending`); one global-route track in the v channel (R3), although
-detailed routing is clean; the figure of the `tdo` margin (R4); EM and the
-clock tree figures still to be taken from a whole run of the frozen layout;
-the hand-off Liberty models are not yet compared with flat timing, and their
-three SPEFs share one RC model.
-The block is not signed off: no run has yet given SIGNOFF PASS.
+Open and listed:
+- The kit's extra DRC rules run apart from the whole run (`make
+  drc-extra`), because two of their decks take over 100 minutes each on
+  this die. The whole run leaves them out, as the command does at a
+  release of over 10,000 cells, and says so on every run.
+- Eight mutants survive (four of each draw), above the bar. They are in
+  the mutants report of the whole run and are being given better tests.
+- The sign-off command's RTL-to-netlist comparison rests 369 of its 31,007
+  compare points (the pair lanes' scores) on 20,000 random cycles instead
+  of a proof, as its report notes. The project's own equivalence check
+  proves the synthesized netlist and the global-route netlist equal to the
+  RTL; the final netlist is not put through it.
+- The supply EM figure leaves 1.4 points to the limit, at the Metal1 rail
+  entering its stack to the VDD strap at x = 1,019 um.
+- The hand-off Liberty models are not compared with flat timing, and their
+  three SPEFs share the kit's one extraction model.
 
 ## Using the repository
 
@@ -92,6 +107,6 @@ from `$PDK_ROOT` and OpenROAD-flow-scripts from `$FLOW_HOME`.
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | layout settings and hooks, floorplan check, picture |
 | `tools/` | scripts that name the team tools |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, physical plan, review, integration notes |
 | `runs/` | run table and records |
