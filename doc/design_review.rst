@@ -98,8 +98,8 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
        conflict handling that the macro lacks.
      - medium
      - One port at a time, in groups of at most four macros.
-     - Power of the BIST run against the peak workload's (``make
-       bist-power``): 54.84 mW against 47.86 mW, so the case is open.
+     - Power of the BIST run's March window against the peak workload's
+       steady window (``make bist-power``): 53.57 mW against 61.36 mW.
    * - R11
      - The loaders counted tag wraps on their own. When a core reset ends
        with the u stream at tag 255 and the v stream already at 0, one

@@ -67,6 +67,33 @@ TopMetal2 mesh through five TopMetal1 taps on the block's horizontal centre
 line at 0.1, 0.3, 0.5, 0.7 and 0.9 of its width, VSS beside VDD. Signals use
 Metal1 to Metal5.
 
+The peak workload draws 61.36 mW at the typical corner. With the taps held
+at their nominal voltage, the block's own static drop and its worst supply
+current density are as follows (whole sign-off run of the frozen outline).
+The limit of 1.6% at the peak power is the specification's 2% at 1.25 times
+that power. The drop is the block's own, and the chip's mesh adds its drop
+on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 29 29
+
+   * - Rail
+     - Static IR drop (limit 1.6%)
+     - Worst wire, share of the DC limit (limit 35%)
+     - Worst via, share of the DC limit (limit 35%)
+   * - VDD
+     - 0.54% (6.5 mV)
+     - 33.6%, Metal1 rail
+     - 12.7%, Via1
+   * - VSS
+     - 0.52% (6.3 mV)
+     - 21.7%, Metal1 rail
+     - 10.8%, Via1
+
+The IR reports are the sign-off run's ``ir/`` folder and the EM report is
+``build/owncheck/supply_em.tsv``, both written by ``make signoff``.
+
 Test
 ----
 
