@@ -111,7 +111,7 @@ CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bis
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full drc-extra final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views
+signoff-steps: final-layout signoff-full drc-extra final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final

@@ -41,3 +41,25 @@ views: $(STAMPS)/views
 
 $(STAMPS)/views: final-layout FORCE
 	$(call stage,$(views_run),$(FINAL_DEF) $(FINAL_GDS) $(SDC) scripts/views.tcl scripts/views.mk,$(VIEWS_FILES))
+
+# each corner's Liberty model against flat timing of the routed block, in a session of each
+views_timing_corner = { env TIMING_CORNER=$(word 1,$(1)) TIMING_DIR=$(VIEWS)/timing TIMING_PENDING=signoff/pending \
+	TIMING_SIDE=flat TIMING_LEFS="$(FLOW_LEFS)" TIMING_LIBS="$(call views_libs,$(1))" TIMING_DEF=$(FINAL_DEF) \
+	TIMING_SPEF=$(VIEWS)/spc_$(word 1,$(1)).spef \
+	timeout 1800 openroad -exit -no_init -no_splash -threads 1 scripts/views_timing.tcl \
+	> $(VIEWS)/timing/flat_$(word 1,$(1)).log 2>&1 \
+	&& env TIMING_CORNER=$(word 1,$(1)) TIMING_DIR=$(VIEWS)/timing TIMING_PENDING=signoff/pending TIMING_SIDE=model \
+	TIMING_LEFS="$(firstword $(FLOW_LEFS)) $(VIEWS)/spc.lef" TIMING_NETLIST=$(VIEWS)/spc.v \
+	TIMING_MODEL=$(VIEWS)/spc_$(word 1,$(1)).lib \
+	timeout 1800 openroad -exit -no_init -no_splash -threads 1 scripts/views_timing.tcl \
+	> $(VIEWS)/timing/model_$(word 1,$(1)).log 2>&1; \
+	status=$$?; grep -h '^PASS\|^OPEN\|^FAIL [a-z]*:\|setup:\|hold:' $(VIEWS)/timing/model_$(word 1,$(1)).log \
+	|| tail -n 5 $(VIEWS)/timing/flat_$(word 1,$(1)).log; exit $$status; }
+
+.PHONY: views-timing
+views-timing: $(STAMPS)/views-timing
+
+$(STAMPS)/views-timing: $(STAMPS)/views FORCE
+	$(call stage,rm -rf $(VIEWS)/timing && mkdir -p $(VIEWS)/timing \
+	  && $(call views_batch,views_timing_corner,$(CLOCK_CORNERS)), \
+	  $(VIEWS_FILES) $(PENDING) scripts/views_timing.tcl scripts/views.mk,$(VIEWS)/timing/model_slow.log)
