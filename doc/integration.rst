@@ -6,6 +6,16 @@ Liberty models at the slow, typical and fast corners, netlist, SPEF and one
 SDC per mode. The chip places it three times, once per tracking station, and
 daisy-chains the three register rings and TAPs.
 
+Timing models
+-------------
+
+The Liberty models agree with flat timing of the routed block on every
+input. They put every output up to 0.084 ns later than flat timing at the
+slow corner (0.052 ns typical, 0.035 ns fast, worst on ``res_data``), so the
+chip's hold checks on ``res_data``, ``res_valid``, ``cand_ready``,
+``ring_so`` and ``tdo`` must keep that much margin, or use the block's
+netlist and SPEF instead (run record Hand-off Liberty against flat timing).
+
 Clocks and resets
 -----------------
 

@@ -76,8 +76,12 @@ Open and listed:
   RTL; the final netlist is not put through it.
 - The supply EM figure leaves 1.4 points to the limit, at the Metal1 rail
   entering its stack to the VDD strap at x = 1,019 um.
-- The hand-off Liberty models are not compared with flat timing, and their
-  three SPEFs share the kit's one extraction model.
+- The hand-off Liberty models put every output up to 0.084 ns later than
+  flat timing (slow corner), which reads hold at the chip's receiving
+  registers optimistic by that much. Inputs agree within 1 ps. The item is
+  listed in `signoff/pending` and measured by `make views-timing` (run
+  record Hand-off Liberty against flat timing). The three SPEFs share the
+  kit's one extraction model.
 
 ## Using the repository
 
@@ -107,6 +111,6 @@ from `$PDK_ROOT` and OpenROAD-flow-scripts from `$FLOW_HOME`.
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | layout settings and hooks, floorplan check, picture |
 | `tools/` | scripts that name the team tools |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, physical plan, review, integration notes |
 | `runs/` | run table and records |
