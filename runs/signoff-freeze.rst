@@ -80,6 +80,11 @@ GDS, because on this die two of their six decks took over 100 minutes each
 in the earlier whole run, whose drc was still running when it was stopped.
 That run had passed every other check on the same layout.
 
+After this run the bench gained two tests for surviving mutants (commit
+881ad87). ``signoff run signoff/spc.toml --only
+lock,design,bench,coverage,mutants,gatesim`` then passed on that commit,
+with 27 of 30 and 17 of 20 mutants caught and the same bench figures.
+
 Not run here: the density rules, which the configuration does not ask for;
 the extra DRC rules, which ``make drc-extra`` covers; the checks inside the
 SRAM macros, which the command treats as the kit's black boxes.

@@ -48,7 +48,7 @@ of each in `runs/`.
 | Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.7% VSS; vias 12.7% and 10.8% | `make supply-em` |
 | BIST power against the peak workload (R10) | below | 53.57 mW against 61.36 mW | `make bist-power` |
 | Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; 99.3% and 94.2%; 26 of 30 and 16 of 20 | whole sign-off and CI |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; 99.3% and 94.2%; 27 of 30 and 17 of 20 | whole sign-off (26 and 16 with the bench before commit 881ad87), `signoff run --only bench,coverage,mutants,gatesim` on 881ad87, and CI |
 | Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
 | Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
 
@@ -67,8 +67,16 @@ Open and listed:
   drc-extra`), because two of their decks take over 100 minutes each on
   this die. The whole run leaves them out, as the command does at a
   release of over 10,000 cells, and says so on every run.
-- Eight mutants survive (four of each draw), above the bar. They are in
-  the mutants report of the whole run and are being given better tests.
+- Six mutants survive (3 of 30 and 3 of 20, above the bars), after the
+  bench gained tests for two others (BIST run length, tag base after a
+  core reset). Four were shown equivalent at their module's outputs by
+  proofs run outside the repository and not kept: `stage_gather` and
+  `bist_capture_q` without reset, the gather's extra bank reads and its
+  index counting while idle (the last with `scan_en` low). The other two
+  (`bist_wen` inverted on queue macro 1, `bist_wen` stuck at 1) only take
+  away the BIST's ability to find a faulty cell, and the kit's memory
+  model has none. A bench run with a stuck cell would need a macro model
+  of the project's own, which the sign-off configuration does not have.
 - The sign-off command's RTL-to-netlist comparison rests 369 of its 31,007
   compare points (the pair lanes' scores) on 20,000 random cycles instead
   of a proof, as its report notes. The project's own equivalence check
