@@ -78,7 +78,18 @@ points to the limit.
 The extra rules of the kit's DRC run apart (``make drc-extra``) on the same
 GDS, because on this die two of their six decks took over 100 minutes each
 in the earlier whole run, whose drc was still running when it was stopped.
-That run had passed every other check on the same layout.
+That run had passed every other check on the same layout. In the separate
+run the main deck and extra decks 0, 1, 2, 3 and 5 reported no marker
+(deck 0, the front-end extras, took 125 minutes). Deck 4, the latch-up
+rules LU.c and LU.c1, had not finished after the command's 180 minutes,
+and the run stopped on that time-out::
+
+   ERROR drc          2 of 3 items passed, 11030 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The configuration now sets patience 3, and a run with it was still in deck
+4 after 140 minutes when this record was written. The item is listed in
+``signoff/pending``.
 
 After this run the bench gained two tests for surviving mutants (commit
 881ad87). ``signoff run signoff/spc.toml --only

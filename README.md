@@ -42,7 +42,7 @@ of each in `runs/`.
 | Global route overflow in the bank strips (design review R3) | none | none in the final global route | freeze-2566-gap225 |
 | Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off |
 | DRC, main deck (front end, back end, wells) | no marker | 0 markers | whole sign-off |
-| DRC, the kit's extra rules | no marker | see Closed and open | `make drc-extra` |
+| DRC, the kit's extra rules | no marker | 0 markers in extra decks 0, 1, 2, 3 and 5; deck 4 (latch-up) unfinished after 180 minutes, open | `make drc-extra` |
 | Peak workload power (typical corner, steady window) | | 61.36 mW | whole sign-off |
 | Static IR drop at the peak workload's power | 1.6% | 0.54% VDD, 0.52% VSS | whole sign-off |
 | Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.7% VSS; vias 12.7% and 10.8% | `make supply-em` |
@@ -66,7 +66,11 @@ Open and listed:
 - The kit's extra DRC rules run apart from the whole run (`make
   drc-extra`), because two of their decks take over 100 minutes each on
   this die. The whole run leaves them out, as the command does at a
-  release of over 10,000 cells, and says so on every run.
+  release of over 10,000 cells, and says so on every run. Five of the six
+  extra decks report no marker. The latch-up deck had not finished after
+  the command's 180 minutes, so that run failed on the time-out, and the
+  item is listed in `signoff/pending`. The configuration now sets patience
+  3 for it.
 - Six mutants survive (3 of 30 and 3 of 20, above the bars), after the
   bench gained tests for two others (BIST run length, tag base after a
   core reset). Four were shown equivalent at their module's outputs by
