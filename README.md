@@ -59,8 +59,10 @@ table (R1 to R14, each with its test or run); the full RTL at four lanes,
 frozen at commit 276150b, with its bench, model, coverage and mutants;
 constraints by mode; synthesis; the floorplan, grid, pins, scan, clock
 tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
-layout, which gave SIGNOFF PASS, and every project check of `make signoff`
-on it; the hand-off views.
+layout, which gave SIGNOFF PASS, and the project's checks of `make
+signoff` on it (clock tree, trunks, EM, BIST power, floorplan, netlist
+simulations); the hand-off views. The block's sign-off stays incomplete
+while the two items in `signoff/pending` below are open.
 
 Open and listed:
 - The kit's extra DRC rules run apart from the whole run (`make
@@ -104,10 +106,12 @@ the layout flow through the clock tree and global route, the equivalence check o
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
 takes about ten minutes at eight threads. `make signoff` runs the whole
-sign-off, the project's own checks and the hand-off views (`make views`:
-GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract, in
-`build/views/`). Each stage reruns only when the content of its inputs
-changes.
+sign-off (about 20 minutes at eight threads), the kit's extra DRC rules
+(`make drc-extra`, over three hours), the project's own checks and the
+hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
+by mode, LEF abstract, in `build/views/`, then `make views-timing`). Each
+stage reruns only when the content of its inputs changes.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 The project needs the sign-off command `signoff`, which judges every
 result; only SIGNOFF PASS is signed off. The team tools that synthesize,
