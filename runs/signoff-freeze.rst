@@ -88,7 +88,7 @@ and the run stopped on that time-out::
            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
 The configuration now sets patience 3, and a run with it was still in deck
-4 after 140 minutes when this record was written. The item is listed in
+4 after 260 minutes (using 2.4 GB) when this record was written. The item is listed in
 ``signoff/pending``.
 
 After this run the bench gained two tests for surviving mutants (commit

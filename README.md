@@ -72,7 +72,7 @@ Open and listed:
   extra decks report no marker. The latch-up deck had not finished after
   the command's 180 minutes, so that run failed on the time-out, and the
   item is listed in `signoff/pending`. The configuration now sets patience
-  3 for it.
+  3 for it, and a run with it was still in that deck after 260 minutes.
 - Six mutants survive (3 of 30 and 3 of 20, above the bars), after the
   bench gained tests for two others (BIST run length, tag base after a
   core reset). Four were shown equivalent at their module's outputs by
