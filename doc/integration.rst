@@ -9,12 +9,11 @@ daisy-chains the three register rings and TAPs.
 Timing models
 -------------
 
-The Liberty models agree with flat timing of the routed block on every
-input. They put every output up to 0.084 ns later than flat timing at the
-slow corner (0.052 ns typical, 0.035 ns fast, worst on ``res_data``), so the
-chip's hold checks on ``res_data``, ``res_valid``, ``cand_ready``,
-``ring_so`` and ``tdo`` must keep that much margin, or use the block's
-netlist and SPEF instead (run record Hand-off Liberty against flat timing).
+The Liberty models agree with flat timing of the routed block on every port
+to within 6 ps at each corner, measured with 20 fF on every output and an
+ideal edge on every input (run record Hand-off Liberty against flat
+timing). The models carry no boundary load or driver of their own, so the
+chip's own loads and drivers apply.
 
 Clocks and resets
 -----------------

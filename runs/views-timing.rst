@@ -18,34 +18,44 @@ count only when the clock is propagated, so both sessions now propagate it.
 A fast model compared with the slow flat timing failed on 527 of the 540
 slacks, and a missing flat table stops the comparison with an error.
 
-On the layout of commit b29352f the inputs agree to within 1 ps at every
-corner. The outputs do not: the model puts every output later than flat
-timing.
+On the layout of commit b29352f the first models agreed with flat timing
+on every input to within 1 ps, but put every output later than flat timing,
+by up to 0.095 ns for setup and 0.084 ns for hold at the slow corner, worst
+at ``res_data[6]``. The model's SDC still held the boundary's output load
+(``set_load 0.020 [all_outputs]``), and ``write_timing_model`` adds that load
+to every index of an output arc's table. At the slow corner the result
+drivers take about 4.7 ns per pF, so 20 fF moved each output by 0.095 ns.
+The model's SDC now leaves out the output loads as well as the input
+drivers, which the writer would add to every input arc in the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup, model minus flat
-     - Hold, model minus flat
+     - Setup, model minus flat, before
+     - Hold, before
+     - Setup, after
+     - Hold, after
    * - slow
      - -0.095 to 0.000 ns
      - 0.000 to +0.084 ns
+     - 0.000 to +0.006 ns
+     - -0.005 to 0.000 ns
    * - typ
      - -0.061 to 0.000 ns
      - 0.000 to +0.052 ns
+     - 0.000 to +0.005 ns
+     - -0.004 to 0.000 ns
    * - fast
      - -0.039 to 0.000 ns
      - 0.000 to +0.035 ns
+     - 0.000 to +0.005 ns
+     - -0.005 to 0.000 ns
 
-The largest gap is at ``res_data[6]`` at each corner, and ``ring_so`` and
-``tdo`` show it too. Flat timing puts ``res_data[6]`` 2.533 ns (minimum)
-and 2.579 ns (maximum) after the clock port at the slow corner, behind
-1.733 ns of insertion that includes the result register's clock gate. A
-later output is pessimistic for setup at the chip's receiving registers,
-but optimistic for hold by up to 0.084 ns. The item stays open in
-``signoff/pending``, and the integration notes ask for that much hold
-margin on the outputs. The cause inside the model writer was not found.
+A positive difference is a model slack larger than flat timing's. The
+largest is now 6 ps for setup at ``tdo``, inside the 0.02 ns that the
+comparison allows, and every corner passes. A trial that also left out the
+timing derates changed nothing, so the derates stay in the model's SDC.
 
 Not checked: the models' hold and setup arcs of the scan ports and the
 resets, which the comparison leaves out, and the models at other loads and

@@ -30,12 +30,12 @@ proc readable {file} {
   }
 }
 
-# an SDC with its project files inlined and the driving cells left out
+# an SDC with its project files inlined, and the boundary's drivers and loads left out
 proc model_sdc {file} {
   set text ""
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
+    if {[regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
       continue
     }
     if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
@@ -118,7 +118,8 @@ if {"spef" in $outputs} {
 # the constraints follow the built tree, so the port budgets take their reference pins from it
 set ::clock_tree_built 1
 
-# timing model, without the input driver, which write_timing_model would add to every arc
+# write_timing_model adds the SDC's input driver and output load on top of each arc's own
+# table (20 fF made every output up to 0.095 ns late), so the model's SDC has neither
 if {"liberty" in $outputs} {
   set model $out/work/spc_func_$corner.sdc
   file mkdir [file dirname $model]

@@ -50,6 +50,7 @@ of each in `runs/`.
 | Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
 | Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; 99.3% and 94.2%; 27 of 30 and 17 of 20 | whole sign-off (26 and 16 with the bench before commit 881ad87), `signoff run --only bench,coverage,mutants,gatesim` on 881ad87, and CI |
 | Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
+| Hand-off Liberty against flat timing, every port, each corner | no more than 0.02 ns optimistic | within 0.006 ns at every corner | `make views-timing` (run record Hand-off Liberty against flat timing) |
 | Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
 
 ## Closed and open
@@ -62,7 +63,7 @@ tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
 layout, which gave SIGNOFF PASS, and the project's checks of `make
 signoff` on it (clock tree, trunks, EM, BIST power, floorplan, netlist
 simulations); the hand-off views. The block's sign-off stays incomplete
-while the two items in `signoff/pending` below are open.
+while the item in `signoff/pending` below is open.
 
 Open and listed:
 - The kit's extra DRC rules run apart from the whole run (`make
@@ -90,12 +91,7 @@ Open and listed:
   RTL; the final netlist is not put through it.
 - The supply EM figure leaves 1.4 points to the limit, at the Metal1 rail
   entering its stack to the VDD strap at x = 1,019 um.
-- The hand-off Liberty models put every output up to 0.084 ns later than
-  flat timing (slow corner), which reads hold at the chip's receiving
-  registers optimistic by that much. Inputs agree within 1 ps. The item is
-  listed in `signoff/pending` and measured by `make views-timing` (run
-  record Hand-off Liberty against flat timing). The three SPEFs share the
-  kit's one extraction model.
+- The three SPEFs share the kit's one extraction model.
 
 ## Using the repository
 
