@@ -15,6 +15,16 @@ ideal edge on every input (run record Hand-off Liberty against flat
 timing). The models carry no boundary load or driver of their own, so the
 chip's own loads and drivers apply.
 
+Abstract
+--------
+
+Each signal pin of the LEF abstract carries the gate area (``ANTENNAGATEAREA``)
+and diffusion area (``ANTENNADIFFAREA``) of the cell pins on its net inside
+the block, taken from the cell and memory LEFs. Diodes that the block's own
+antenna repair placed on an input count as diffusion. The abstract gives no
+partial metal area, so the chip's antenna check must also run on the merged
+GDS.
+
 Clocks and resets
 -----------------
 

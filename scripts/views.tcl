@@ -61,6 +61,33 @@ if {$outputs eq "check"} {
   set lef_pins [llength [$master getMTerms]]
   puts "lef: spc [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um, $lef_pins pins"
 
+  # inputs need a gate area and outputs a diffusion area
+  set channel [open $out/spc.lef]
+  set text [read $channel]
+  close $channel
+  set missing {}
+  set pins 0
+  foreach body [lrange [split [string map [list "\n  PIN " \x01] $text] \x01] 1 end] {
+    incr pins
+    set pin [lindex $body 0]
+    if {![regexp {USE SIGNAL} $body]} {
+      continue
+    }
+    if {[regexp {DIRECTION INPUT} $body] && ![regexp {ANTENNAGATEAREA} $body]} {
+      lappend missing $pin
+    }
+    if {[regexp {DIRECTION OUTPUT} $body] && ![regexp {ANTENNADIFFAREA} $body]} {
+      lappend missing $pin
+    }
+  }
+  if {$pins != $lef_pins} {
+    error "$out/spc.lef: $pins pins read for antenna areas, $lef_pins in the abstract"
+  }
+  if {[llength $missing]} {
+    error "$out/spc.lef: no antenna area on [llength $missing] pins, first [lindex $missing 0]"
+  }
+  puts "lef: antenna areas on every signal pin"
+
   foreach name [setting VIEWS_CORNERS] {
     readable $out/spc_$name.lib
     read_liberty $out/spc_$name.lib
@@ -101,8 +128,68 @@ if {"netlist" in $outputs} {
   write_verilog -remove_cells $fill_cells $out/spc.v
 }
 
+# Gate and diffusion areas of every cell pin on each signal pin's net, read from the cell LEFs,
+# because the abstract writer gives the block's pins none and the chip's router needs them.
+proc lef_antenna_areas {files} {
+  set areas [dict create]
+  foreach file $files {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      regexp {^\s*MACRO\s+(\S+)} $line -> macro
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line -> kind value]} {
+        set key [list $macro $pin $kind]
+        if {![dict exists $areas $key] || $value > [dict get $areas $key]} {
+          dict set areas $key $value
+        }
+      }
+    }
+    close $channel
+  }
+  return $areas
+}
+
+proc add_pin_antennas {lef cell_lefs} {
+  set areas [lef_antenna_areas $cell_lefs]
+  set block [ord::get_db_block]
+  set lines {}
+  set channel [open $lef]
+  foreach line [split [read $channel] "\n"] {
+    lappend lines $line
+    if {[regexp {^  PIN\s+(\S+)} $line -> pin]} {
+      set bterm [$block findBTerm $pin]
+    }
+    if {![regexp {^\s*USE SIGNAL ;} $line] || $bterm eq "NULL"} {
+      continue
+    }
+    set sum(GATE) 0.0
+    set sum(DIFF) 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set mterm [[$iterm getMTerm] getName]
+      foreach kind {GATE DIFF} {
+        set key [list $master $mterm $kind]
+        if {[dict exists $areas $key]} {
+          set sum($kind) [expr {$sum($kind) + [dict get $areas $key]}]
+        }
+      }
+    }
+    if {$sum(GATE) > 0} {
+      lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "    ANTENNAGATEAREA %.4f ;" $sum(GATE)]
+    }
+    if {$sum(DIFF) > 0} {
+      lappend lines [format "    ANTENNADIFFAREA %.4f ;" $sum(DIFF)]
+    }
+  }
+  close $channel
+  set channel [open $lef w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+}
+
 if {"lef" in $outputs} {
   write_abstract_lef -bloat_occupied_layers $out/spc.lef
+  add_pin_antennas $out/spc.lef [need VIEWS_LEFS]
 }
 
 # parasitics, extracted at this corner, or read from a file that an earlier session wrote
