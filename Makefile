@@ -40,11 +40,23 @@ endef
 all: ci
 
 # function
+# the kit's SRAM model with a cell that a run can stick (+stuck_macro), named as the macro's model in signoff/spc.toml
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODEL := build/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+SRAM_MODEL_INPUTS := tb/models/stuck_cell_sram.sh $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: sram-model
+sram-model: $(STAMPS)/sram-model
+
+$(STAMPS)/sram-model: FORCE
+	$(call stage,bash $(SRAM_MODEL_INPUTS) $(SRAM_MODEL),$(SRAM_MODEL_INPUTS),$(SRAM_MODEL))
+
 bench: $(STAMPS)/bench
 
-$(STAMPS)/bench: FORCE
+$(STAMPS)/bench: $(STAMPS)/sram-model FORCE
 	$(call stage,signoff run signoff/spc.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) --out build/signoff_bench, \
-	  $(SIGNOFF_CONFIG) $(RTL) $(BENCH),build/signoff_bench/report.json)
+	  $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(RTL) $(BENCH),build/signoff_bench/report.json)
 
 # synthesis
 synth: $(STAMPS)/synth
@@ -80,7 +92,7 @@ $(STAMPS)/equiv-flow: grt FORCE
 # constraints and taps on the placed design
 early: $(STAMPS)/early
 
-$(STAMPS)/early: place FORCE
+$(STAMPS)/early: place $(STAMPS)/sram-model FORCE
 	$(call stage,signoff run signoff/spc.toml --early $(PLACED_DEF) -j $(THREADS) --out build/signoff_early, \
 	  $(PLACED_DEF) $(SIGNOFF_CONFIG) $(SDC),build/signoff_early/report.json)
 
@@ -119,9 +131,9 @@ final-layout: $(STAMPS)/layout
 signoff-full: $(STAMPS)/signoff-full
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
-$(STAMPS)/signoff-full: final-layout FORCE
+$(STAMPS)/signoff-full: final-layout $(STAMPS)/sram-model FORCE
 	$(call stage,signoff run signoff/spc.toml -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS), \
-	  $(FINAL_DEF) $(FINAL_GDS) build/synth/spc.v $(SIGNOFF_CONFIG) $(SDC) $(RTL) $(BENCH),$(SIGNOFF_FULL)/report.json)
+	  $(FINAL_DEF) $(FINAL_GDS) build/synth/spc.v $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(SDC) $(RTL) $(BENCH),$(SIGNOFF_FULL)/report.json)
 
 # the kit's extra DRC rules, which the whole run leaves out
 drc-extra: $(STAMPS)/drc-extra
@@ -170,10 +182,10 @@ $(STAMPS)/supply-em: FORCE
 # design review R10: the BIST run's March test against the peak workload
 bist-power: $(STAMPS)/bist-power
 
-$(STAMPS)/bist-power: FORCE
+$(STAMPS)/bist-power: $(STAMPS)/sram-model FORCE
 	$(call stage,python3 scripts/bist_power.py --config signoff/spc.toml --peak-report $(SIGNOFF_FULL)/report.json \
 	  --out $(OWN)/bist_power --threads $(THREADS), \
-	  $(SIGNOFF_FULL)/report.json $(SIGNOFF_CONFIG) $(PENDING) scripts/bist_power.py, \
+	  $(SIGNOFF_FULL)/report.json $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(PENDING) scripts/bist_power.py, \
 	  $(OWN)/bist_power/run/report.json)
 
 # utilization and outline on the routed layout

@@ -57,6 +57,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
+      "+test=bist_fault +stuck_macro=u_queue.g_macro[1]",
       "+test=ring_update",
       "+test=reset_core",
       "+test=reset_ring",
