@@ -96,6 +96,12 @@ After this run the bench gained two tests for surviving mutants (commit
 lock,design,bench,coverage,mutants,gatesim`` then passed on that commit,
 with 27 of 30 and 17 of 20 mutants caught and the same bench figures.
 
+The whole run was repeated on commit 7f1c160, after the bench gained a BIST
+run with a stuck memory cell and the macro's model became the copy that
+can stick one. It gave SIGNOFF PASS in 20 minutes, with every figure in
+``runs/signoff.csv`` unchanged, 12 of 12 bench runs, coverage of 99.44% of
+lines and 94.47% of branches, and 28 of 30 and 18 of 20 mutants caught.
+
 Not run here: the density rules, which the configuration does not ask for;
 the extra DRC rules, which ``make drc-extra`` covers; the checks inside the
 SRAM macros, which the command treats as the kit's black boxes.

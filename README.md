@@ -18,9 +18,9 @@ drawn by `make readme-picture` (`scripts/layout_picture.tcl`).
 The figures are from the layout of commit b29352f (RTL frozen at commit
 276150b, outline 2,566.2 x 1,833 um, routed at 8 threads) unless a row says
 otherwise. The sign-off figures come from the whole sign-off run of that
-layout with the configuration of commit fab5dbb, which gave SIGNOFF PASS
-(run record Whole sign-off run of the frozen outline, figures in
-`runs/signoff.csv`). The block is one level, so its flat timing is the
+layout with the configuration of commit 7f1c160, which gave SIGNOFF PASS
+with the same figures as the first such run on commit fab5dbb (run record
+Whole sign-off run of the frozen outline, figures in `runs/signoff.csv`). The block is one level, so its flat timing is the
 level's own timing. Layout runs are listed in `runs/runs.csv`, with a record
 of each in `runs/`.
 
@@ -48,7 +48,7 @@ of each in `runs/`.
 | Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.7% VSS; vias 12.7% and 10.8% | `make supply-em` |
 | BIST power against the peak workload (R10) | below | 53.57 mW against 61.36 mW | `make bist-power` |
 | Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; gatesim passed; 99.3% and 94.2%; 27 of 30 and 17 of 20 | whole sign-off (26 and 16 with the bench before commit 881ad87), `signoff run --only bench,coverage,mutants,gatesim` on 881ad87, and CI |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; gatesim passed; 99.4% and 94.5%; 28 of 30 and 18 of 20 | whole sign-off (run record BIST mutants and a stuck memory cell), and CI |
 | Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
 | Hand-off Liberty against flat timing, every port, each corner | no more than 0.02 ns optimistic | within 0.006 ns at every corner | `make views-timing` (run record Hand-off Liberty against flat timing) |
 | Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
@@ -74,16 +74,14 @@ Open and listed:
   the command's 180 minutes, so that run failed on the time-out, and the
   item is listed in `signoff/pending`. The configuration now sets patience
   3 for it, and a run with it was still in that deck after 260 minutes.
-- Six mutants survive (3 of 30 and 3 of 20, above the bars), after the
-  bench gained tests for two others (BIST run length, tag base after a
-  core reset). Four were shown equivalent at their module's outputs by
-  proofs run outside the repository and not kept: `stage_gather` and
-  `bist_capture_q` without reset, the gather's extra bank reads and its
-  index counting while idle (the last with `scan_en` low). The other two
-  (`bist_wen` inverted on queue macro 1, `bist_wen` stuck at 1) only take
-  away the BIST's ability to find a faulty cell, and the kit's memory
-  model has none. A bench run with a stuck cell would need a macro model
-  of the project's own, which the sign-off configuration does not have.
+- Four mutants survive (2 of 30 and 2 of 20, above the bars): `stage_gather`
+  and `bist_capture_q` without reset, the gather's extra bank reads and its
+  index counting while idle (the last with `scan_en` low). Proofs run
+  outside the repository and not kept showed each equivalent at its
+  module's outputs; the sign-off command's own proof did not decide them.
+  Two others, which turned BIST reads into write-throughs, are now caught
+  by a BIST run with a stuck cell in queue macro 1 (run record BIST
+  mutants and a stuck memory cell).
 - The sign-off command's RTL-to-netlist comparison rests 369 of its 31,007
   compare points (the pair lanes' scores) on 20,000 random cycles instead
   of a proof, as its report notes. The project's own equivalence check
