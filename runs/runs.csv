@@ -16,3 +16,5 @@ freeze-2562-gap150,2026-12-25,276150b,final,0.71,0.00,,3,0,1035000,51.9,"2,562 x
 freeze-2566-gap150,2026-12-25,276150b,final,0.73,0.00,,12,0,1042000,51.8,"2,566.2 x 1,833 um at 6 threads; tightest area in the east logic"
 freeze-2566-gap225,2026-12-25,b29352f,final,0.62,0.00,,0,0,1032000,51.6,"frozen outline, west gap 225 um, 8 threads; one Metal3 edge of the v channel over at the fifth congestion iteration, cleared by the sixth"
 signoff-frozen,2026-12-25,"layout b29352f, configuration fab5dbb",sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"SIGNOFF PASS in 18 minutes at 8 threads; extra DRC rules run apart; peak power 61.36 mW over the steady window"
+signoff-stuck-cell,2026-12-25,"layout b29352f, configuration 7f1c160",sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"SIGNOFF PASS in 20 minutes at 8 threads with the stuck-cell SRAM model and 12 bench runs; every recorded figure unchanged"
+drc-extra-windows,2026-12-25,"layout b29352f, script 5d8901e",drc,,,,,0,,,"the kit's extra rule deck on ten windows with 50 um margins, 51 minutes at 8 jobs; stands in for the command's latch-up deck"

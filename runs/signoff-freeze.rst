@@ -89,7 +89,9 @@ and the run stopped on that time-out::
 
 The configuration now sets patience 3, and a run with it was still in deck
 4 after 260 minutes (using 2.4 GB) when this record was written. The item is listed in
-``signoff/pending``.
+``signoff/pending``, now as a fault of the command, and ``make
+drc-extra-windows`` stands in for deck 4 (run record Extra DRC rules in
+windows).
 
 After this run the bench gained two tests for surviving mutants (commit
 881ad87). ``signoff run signoff/spc.toml --only
@@ -103,5 +105,5 @@ can stick one. It gave SIGNOFF PASS in 20 minutes, with every figure in
 lines and 94.47% of branches, and 28 of 30 and 18 of 20 mutants caught.
 
 Not run here: the density rules, which the configuration does not ask for;
-the extra DRC rules, which ``make drc-extra`` covers; the checks inside the
+the extra DRC rules, which ``make drc-extra`` and ``make drc-extra-windows`` cover; the checks inside the
 SRAM macros, which the command treats as the kit's black boxes.

@@ -20,9 +20,10 @@ The figures are from the layout of commit b29352f (RTL frozen at commit
 otherwise. The sign-off figures come from the whole sign-off run of that
 layout with the configuration of commit 7f1c160, which gave SIGNOFF PASS
 with the same figures as the first such run on commit fab5dbb (run record
-Whole sign-off run of the frozen outline, figures in `runs/signoff.csv`). The block is one level, so its flat timing is the
-level's own timing. Layout runs are listed in `runs/runs.csv`, with a record
-of each in `runs/`.
+Whole sign-off run of the frozen outline, figures in `runs/signoff.csv`).
+The block is one level, so its flat timing is the level's own timing.
+Layout runs are listed in `runs/runs.csv`, with a record of each in
+`runs/`.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
@@ -42,7 +43,7 @@ of each in `runs/`.
 | Global route overflow in the bank strips (design review R3) | none | none in the final global route | freeze-2566-gap225 |
 | Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off |
 | DRC, main deck (front end, back end, wells) | no marker | 0 markers | whole sign-off |
-| DRC, the kit's extra rules | no marker | 0 markers in extra decks 0, 1, 2, 3 and 5; deck 4 (latch-up) unfinished after 180 minutes, open | `make drc-extra` |
+| DRC, the kit's extra rules | no marker | 0 markers in extra decks 0, 1, 2, 3 and 5; deck 4 (latch-up) unfinished, open (tool); 0 markers from the kit's extra rule deck in ten windows | `make drc-extra`, `make drc-extra-windows` (run record Extra DRC rules in windows) |
 | Peak workload power (typical corner, steady window) | | 61.36 mW | whole sign-off |
 | Static IR drop at the peak workload's power | 1.6% | 0.54% VDD, 0.52% VSS | whole sign-off |
 | Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.7% VSS; vias 12.7% and 10.8% | `make supply-em` |
@@ -62,7 +63,9 @@ constraints by mode; synthesis; the floorplan, grid, pins, scan, clock
 tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
 layout, which gave SIGNOFF PASS, and the project's checks of `make
 signoff` on it (clock tree, trunks, EM, BIST power, floorplan, netlist
-simulations); the hand-off views. The block's sign-off stays incomplete
+simulations); the hand-off views, whose Liberty models agree with flat
+timing within 6 ps and whose abstract carries each pin's antenna areas.
+The block's sign-off stays incomplete
 while the item in `signoff/pending` below is open.
 
 Open and listed:
@@ -70,10 +73,16 @@ Open and listed:
   drc-extra`), because two of their decks take over 100 minutes each on
   this die. The whole run leaves them out, as the command does at a
   release of over 10,000 cells, and says so on every run. Five of the six
-  extra decks report no marker. The latch-up deck had not finished after
-  the command's 180 minutes, so that run failed on the time-out, and the
-  item is listed in `signoff/pending`. The configuration now sets patience
-  3 for it, and a run with it was still in that deck after 260 minutes.
+  extra decks report no marker. The command runs the latch-up deck flat
+  on one thread, and it does not finish on this die, because each row's
+  abutted tie strip merges into one polygon as long as the core is wide
+  (2.5 mm). The run stopped on the 180-minute time-out, and with patience
+  3 it was still in that deck after 260 minutes. The item is listed in
+  `signoff/pending` as a fault of the command ('tool:'). In its place,
+  `make drc-extra-windows` runs the kit's whole extra rule deck on ten
+  overlapping windows of the same GDS, and reports no marker (run record
+  Extra DRC rules in windows). That is the project's own check, not the
+  command's, so the block is not signed off on the extra rules.
 - Four mutants survive (2 of 30 and 2 of 20, above the bars): `stage_gather`
   and `bist_capture_q` without reset, the gather's extra bank reads and its
   index counting while idle (the last with `scan_en` low). Proofs run
@@ -99,9 +108,10 @@ lock,design,bench,coverage,mutants`, synthesis and its equivalence check,
 the layout flow through the clock tree and global route, the equivalence check of that netlist, `signoff
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
-takes about ten minutes at eight threads. `make signoff` runs the whole
+takes about eight minutes at eight threads. `make signoff` runs the whole
 sign-off (about 20 minutes at eight threads), the kit's extra DRC rules
-(`make drc-extra`, over three hours), the project's own checks and the
+(`make drc-extra`, whose latch-up deck does not finish on this die, and
+`make drc-extra-windows`, about 50 minutes), the project's own checks and the
 hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
 by mode, LEF abstract, in `build/views/`, then `make views-timing`). Each
 stage reruns only when the content of its inputs changes.
