@@ -35,6 +35,10 @@ def run_window(deck, gds, top, window, folder, timeout):
         out.write(result.stdout)
     if result.returncode != 0:
         return window, None, f"klayout exit {result.returncode}"
+
+    # klayout can stop on a deck error and still exit 0
+    if "ERROR" in result.stdout or "maximum ruleSet completed" not in result.stdout:
+        return window, None, "the deck did not run to its end"
     if not os.path.isfile(report):
         return window, None, "no report written"
     return window, report, f"{time.time() - start:.0f} s"
