@@ -68,8 +68,16 @@ run of the script also failed, because the deck wrote its report relative
 to the window's folder, and every window was reported as having written
 none. Paths are now absolute.
 
+Since commit e5480cf a window also fails when the deck's output holds an
+error or lacks its closing line, because klayout can stop on a deck error
+and still exit 0. ``make drc-extra-windows`` with that script gave the same
+result, 0 markers, with windows of 19 to 28 minutes.
+
 The item stays open in ``signoff/pending`` with a reason that starts with
-'tool:', since the command's own deck 4 never finished on this die.
+'tool:', since the command's own deck 4 never finished on this die. A
+second run of ``make drc-extra`` with patience 3 had spent 280 minutes in
+deck 4, after decks 0 to 3 and 5 and the main deck had again reported no
+marker, when this record was written.
 
 Not checked: the windows' result against the command's own deck 4 on the
 whole die, which never finished. Decks 0 to 3 and 5 of the command and the
