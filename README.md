@@ -77,8 +77,9 @@ Open and listed:
   on one thread, and it does not finish on this die, because each row's
   abutted tie strip merges into one polygon as long as the core is wide
   (2.5 mm). The run stopped on the 180-minute time-out, and with patience
-  3 it was still in that deck after 260 minutes. The item is listed in
-  `signoff/pending` as a fault of the command ('tool:'). In its place,
+  3 it was still in that deck after 260 minutes (280 in a second run).
+  The item is listed in `signoff/pending` as a fault of the command
+  ('tool:'). In its place,
   `make drc-extra-windows` runs the kit's whole extra rule deck on ten
   overlapping windows of the same GDS, and reports no marker (run record
   Extra DRC rules in windows). That is the project's own check, not the
