@@ -214,9 +214,9 @@ clean:
 # netlist simulations: scan shift, unknowns after reset, BIST replay
 include tools/netsim.mk
 
-# the README's picture of the placed design, reduced to a small palette image
-readme-picture: place
-	$(MAKE) --no-print-directory picture PICTURE_PNG=build/layout_full.png
+# the README's picture of the routed design with its wires, reduced to a small palette image
+readme-picture: final-layout
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(FINAL_DEF) PICTURE_WIRES=1 PICTURE_PNG=build/layout_full.png
 	convert build/layout_full.png -resize 640x -colors 32 PNG8:doc/layout.png
 
 # hand-off views: GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract

@@ -8,10 +8,11 @@ fitter. It holds about 46,000 standard cells and 14 two-port 256x32 SRAM
 macros, and is handed to chip integration as a hard macro placed three
 times.
 
-![Placed layout: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between](doc/layout.png)
+![Routed layout: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between, TopMetal1 straps upright](doc/layout.png)
 
-The picture is the placed design of commit b29352f in the frozen outline,
-drawn by `make readme-picture` (`scripts/layout_picture.tcl`).
+The picture is the routed layout of commit b29352f in the frozen outline,
+with its wires and supply straps, drawn by `make readme-picture`
+(`scripts/layout_picture.tcl`).
 
 ## Targets and figures
 
