@@ -118,12 +118,12 @@ CELL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.l
 CLOCK_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
 CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bist:constraints/spc_bist.sdc
 
-.PHONY: signoff-steps final-layout signoff-full drc-extra drc-extra-windows final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+.PHONY: signoff-steps final-layout signoff-full drc-extra drc-extra-windows equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full drc-extra drc-extra-windows final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing
+signoff-steps: final-layout signoff-full drc-extra drc-extra-windows equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -158,6 +158,13 @@ $(STAMPS)/final-netlist: final-layout FORCE
 	$(call stage,mkdir -p $(dir $(FINAL_NETLIST)) \
 	  && LAYOUT_ODB=$(FINAL_ODB) LAYOUT_NETLIST=$(FINAL_NETLIST) $(LAYOUT_NETLIST) > $(OWN)/final_netlist.log 2>&1, \
 	  $(FINAL_ODB) tools/netlist.tcl,$(FINAL_NETLIST))
+
+# the routed netlist against the rtl, as equiv-flow does for the global-route netlist
+equiv-final: $(STAMPS)/equiv-final
+
+$(STAMPS)/equiv-final: $(STAMPS)/final-netlist $(STAMPS)/synth FORCE
+	$(call stage,$(EQUIVALENCE) final $(FINAL_NETLIST) build/synth/stages 1 $(THREADS) $(RTL), \
+	  $(FINAL_NETLIST) build/synth/stages/ladder.txt design.json $(RTL) tools/equiv.sh,build/equiv/final/report.json)
 
 # the netlist simulations keep their own stamps, apart from those of the global-route netlist
 final-netsim: $(STAMPS)/final-netlist

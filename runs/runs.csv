@@ -18,3 +18,4 @@ freeze-2566-gap225,2026-12-25,b29352f,final,0.62,0.00,,0,0,1032000,51.6,"frozen 
 signoff-frozen,2026-12-25,"layout b29352f, configuration fab5dbb",sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"SIGNOFF PASS in 18 minutes at 8 threads; extra DRC rules run apart; peak power 61.36 mW over the steady window"
 signoff-stuck-cell,2026-12-25,"layout b29352f, configuration 7f1c160",sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"SIGNOFF PASS in 20 minutes at 8 threads with the stuck-cell SRAM model and 12 bench runs; every recorded figure unchanged"
 drc-extra-windows,2026-12-25,"layout b29352f, script 5d8901e",drc,,,,,0,,,"the kit's extra rule deck on ten windows with 50 um margins, 51 minutes at 8 jobs; stands in for the command's latch-up deck"
+equiv-final,2026-12-25,"layout b29352f",equivalence,,,,,,,,"routed netlist proved equal to the RTL in 9 s at 8 threads; a netlist with one NAND2 made a NOR2 got no proof in 23 minutes and failed"

@@ -52,6 +52,7 @@ Layout runs are listed in `runs/runs.csv`, with a record of each in
 | Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
 | Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; gatesim passed; 99.4% and 94.5%; 28 of 30 and 18 of 20 | whole sign-off (run record BIST mutants and a stuck memory cell), and CI |
 | Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
+| Routed netlist against the RTL, own proof | equivalent | equivalent, 4,574 of 4,574 compare points | `make equiv-final` |
 | Hand-off Liberty against flat timing, every port, each corner | no more than 0.02 ns optimistic | within 0.006 ns at every corner | `make views-timing` (run record Hand-off Liberty against flat timing) |
 | Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
 
@@ -96,8 +97,9 @@ Open and listed:
 - The sign-off command's RTL-to-netlist comparison rests 369 of its 31,007
   compare points (the pair lanes' scores) on 20,000 random cycles instead
   of a proof, as its report notes. The project's own equivalence check
-  proves the synthesized netlist and the global-route netlist equal to the
-  RTL; the final netlist is not put through it.
+  proves the synthesized, global-route and routed netlists equal to the
+  RTL, all compare points included (`make equiv-final`, run record
+  Equivalence of the routed netlist).
 - The supply EM figure leaves 1.4 points to the limit, at the Metal1 rail
   entering its stack to the VDD strap at x = 1,019 um.
 - The three SPEFs share the kit's one extraction model.
@@ -113,7 +115,8 @@ netlist simulations (scan shift, unknowns after reset, BIST replay). It
 takes about eight minutes at eight threads. `make signoff` runs the whole
 sign-off (about 20 minutes at eight threads), the kit's extra DRC rules
 (`make drc-extra`, whose latch-up deck does not finish on this die, and
-`make drc-extra-windows`, about 50 minutes), the project's own checks and the
+`make drc-extra-windows`, about 50 minutes), the equivalence check of the
+routed netlist, the project's own checks and the
 hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
 by mode, LEF abstract, in `build/views/`, then `make views-timing`). Each
 stage reruns only when the content of its inputs changes.
