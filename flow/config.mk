@@ -79,4 +79,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
 
 # finish
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Widest fill first. Every fill cell carries an N+ Activ block against its substrate tie, and with
+# only the narrow ones the latch-up rules' tie polygons get so many notches that those rules ran for hours.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
