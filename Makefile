@@ -118,12 +118,12 @@ CELL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.l
 CLOCK_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
 CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bist:constraints/spc_bist.sdc
 
-.PHONY: signoff-steps final-layout signoff-full drc-extra drc-extra-windows equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+.PHONY: signoff-steps final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full drc-extra drc-extra-windows equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing
+signoff-steps: final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -134,25 +134,6 @@ signoff-full: $(STAMPS)/signoff-full
 $(STAMPS)/signoff-full: final-layout $(STAMPS)/sram-model FORCE
 	$(call stage,signoff run signoff/spc.toml -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS), \
 	  $(FINAL_DEF) $(FINAL_GDS) build/synth/spc.v $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(SDC) $(RTL) $(BENCH),$(SIGNOFF_FULL)/report.json)
-
-# the kit's extra DRC rules, which the whole run leaves out
-drc-extra: $(STAMPS)/drc-extra
-
-$(STAMPS)/drc-extra: final-layout FORCE
-	$(call stage,signoff run signoff/spc_drc_extra.toml --only drc -j $(THREADS) --out build/signoff_drc, \
-	  $(FINAL_GDS) $(FINAL_DEF) signoff/spc_drc_extra.toml signoff/spc.limits.toml,build/signoff_drc/report.json)
-
-# The sign-off command runs the extra rules flat, and its latch-up deck does not finish on this die.
-# This runs the kit's extra rule deck on overlapping windows of the same GDS in its place.
-PYTHON_EXE ?= python3
-EXTRA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
-
-drc-extra-windows: $(STAMPS)/drc-extra-windows
-
-$(STAMPS)/drc-extra-windows: final-layout FORCE
-	$(call stage,rm -rf $(OWN)/drc_extra_windows && $(PYTHON_EXE) scripts/drc_extra_windows.py --gds $(FINAL_GDS) \
-	  --deck $(EXTRA_DECK) --out $(OWN)/drc_extra_windows --jobs $(THREADS), \
-	  $(FINAL_GDS) $(EXTRA_DECK) scripts/drc_extra_windows.py,$(OWN)/drc_extra_windows/summary.txt)
 
 $(STAMPS)/final-netlist: final-layout FORCE
 	$(call stage,mkdir -p $(dir $(FINAL_NETLIST)) \

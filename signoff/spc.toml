@@ -23,11 +23,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the kit's model has no faulty cell: this copy of it (make sram-model) can stick one, for the bist_fault test
 model = ["build/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
-# The kit's extra rules take hours on this die, so the whole run leaves them out, as a release of
-# over 10,000 cells does, and make drc-extra runs them on the same GDS (spc_drc_extra.toml).
-[decks]
-extra_rules = false
-
 # peak workload power over its steady stretch, without the configuration and drain around it
 [power]
 workload = "test=workload"
