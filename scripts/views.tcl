@@ -6,7 +6,7 @@ foreach name {VIEWS_DIR VIEWS_OUTPUTS VIEWS_LEFS} {
 set out $env(VIEWS_DIR)
 set outputs $env(VIEWS_OUTPUTS)
 set corner [expr {[info exists env(VIEWS_CORNER)] ? $env(VIEWS_CORNER) : ""}]
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -105,10 +105,8 @@ if {$outputs eq "check"} {
   }
   readable $out/spc.gds
   readable $out/spc.v
-  foreach fill $fill_cells {
-    if {![catch {exec grep -q -w $fill $out/spc.v}]} {
-      error "$out/spc.v still holds $fill"
-    }
+  if {![catch {exec grep -q sg13g2_fill_ $out/spc.v}]} {
+    error "$out/spc.v still holds fill cells"
   }
   puts "views: all read back"
   exit 0
