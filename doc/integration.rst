@@ -88,7 +88,8 @@ Metal1 to Metal5.
 
 The peak workload draws 61.36 mW at the typical corner. With the taps held
 at their nominal voltage, the block's own static drop and its worst supply
-current density are as follows (whole sign-off run of the frozen outline).
+current density are as follows (whole sign-off run of the layout filled
+widest first, and ``make supply-em`` on it).
 The limit of 1.6% at the peak power is the specification's 2% at 1.25 times
 that power. The drop is the block's own, and the chip's mesh adds its drop
 on top.
@@ -104,14 +105,22 @@ on top.
    * - VDD
      - 0.54% (6.5 mV)
      - 33.6%, Metal1 rail
-     - 12.7%, Via1
+     - 12.6%, Via1
    * - VSS
      - 0.52% (6.3 mV)
-     - 21.7%, Metal1 rail
+     - 21.8%, Metal1 rail
      - 10.8%, Via1
 
 The IR reports are the sign-off run's ``ir/`` folder and the EM report is
 ``build/owncheck/supply_em.tsv``, both written by ``make signoff``.
+
+Fill
+----
+
+The rows are filled with the kit's plain fill cells, widest first, and hold
+no decap cells. The block has no metal or Activ density fill of its own, so
+the chip's fill must cover it, and the kit's density rules are judged at the
+chip.
 
 Test
 ----

@@ -82,3 +82,8 @@ marker, when this record was written.
 Not checked: the windows' result against the command's own deck 4 on the
 whole die, which never finished. Decks 0 to 3 and 5 of the command and the
 windows overlap, so those rules are judged twice.
+
+Later the cause was found in the layout's fill cells, and with the widest
+fill first the command's own extra rules finish with no marker. The
+windowed script was then removed (run record Fill cells and the latch-up
+rules).

@@ -10,18 +10,22 @@ times.
 
 ![Routed layout: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between, TopMetal1 straps upright](doc/layout.png)
 
-The picture is the routed layout of commit b29352f in the frozen outline,
+The picture is the routed layout of commit 7ef7580 in the frozen outline,
 with its wires and supply straps, drawn by `make readme-picture`
 (`scripts/layout_picture.tcl`).
 
 ## Targets and figures
 
-The figures are from the layout of commit b29352f (RTL frozen at commit
+The figures are from the layout of commit 7ef7580 (RTL frozen at commit
 276150b, outline 2,566.2 x 1,833 um, routed at 8 threads) unless a row says
-otherwise. The sign-off figures come from the whole sign-off run of that
-layout with the configuration of commit 7f1c160, which gave SIGNOFF PASS
-with the same figures as the first such run on commit fab5dbb (run record
-Whole sign-off run of the frozen outline, figures in `runs/signoff.csv`).
+otherwise. That layout is the one of commit b29352f with the rows filled
+widest first. The sign-off figures come from the whole sign-off run of it
+with the configuration of commit 9887351, the kit's extra DRC rules
+included, which gave SIGNOFF PASS with the same figures as the runs on
+commits fab5dbb and 7f1c160 (run records Whole sign-off run of the frozen
+outline, and Fill cells and the latch-up rules; figures in
+`runs/signoff.csv`). The project's own checks and the hand-off views were
+run on commit 295c444, whose layout and configuration are the same.
 The block is one level, so its flat timing is the level's own timing.
 Layout runs are listed in `runs/runs.csv`, with a record of each in
 `runs/`.
@@ -44,10 +48,10 @@ Layout runs are listed in `runs/runs.csv`, with a record of each in
 | Global route overflow in the bank strips (design review R3) | none | none in the final global route | freeze-2566-gap225 |
 | Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off |
 | DRC, main deck (front end, back end, wells) | no marker | 0 markers | whole sign-off |
-| DRC, the kit's extra rules | no marker | 0 markers in extra decks 0, 1, 2, 3 and 5; deck 4 (latch-up) unfinished, open (tool); 0 markers from the kit's extra rule deck in ten windows | `make drc-extra`, `make drc-extra-windows` (run record Extra DRC rules in windows) |
+| DRC, the kit's extra rules | no marker | 0 markers in all six extra decks, latch-up rules included | whole sign-off (run record Fill cells and the latch-up rules) |
 | Peak workload power (typical corner, steady window) | | 61.36 mW | whole sign-off |
 | Static IR drop at the peak workload's power | 1.6% | 0.54% VDD, 0.52% VSS | whole sign-off |
-| Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.7% VSS; vias 12.7% and 10.8% | `make supply-em` |
+| Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.8% VSS; vias 12.6% and 10.8% | `make supply-em` |
 | BIST power against the peak workload (R10) | below | 53.57 mW against 61.36 mW | `make bist-power` |
 | Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
 | Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; gatesim passed; 99.4% and 94.5%; 28 of 30 and 18 of 20 | whole sign-off (run record BIST mutants and a stuck memory cell), and CI |
@@ -63,29 +67,19 @@ table (R1 to R14, each with its test or run); the full RTL at four lanes,
 frozen at commit 276150b, with its bench, model, coverage and mutants;
 constraints by mode; synthesis; the floorplan, grid, pins, scan, clock
 tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
-layout, which gave SIGNOFF PASS, and the project's checks of `make
-signoff` on it (clock tree, trunks, EM, BIST power, floorplan, netlist
+layout with the kit's extra DRC rules included, which gave SIGNOFF PASS,
+and the project's checks of `make signoff` on it (routed-netlist
+equivalence, clock tree, trunks, EM, BIST power, floorplan, netlist
 simulations); the hand-off views, whose Liberty models agree with flat
 timing within 6 ps and whose abstract carries each pin's antenna areas.
-The block's sign-off stays incomplete
-while the item in `signoff/pending` below is open.
+`signoff/pending` is empty, so the block is signed off at its targets.
 
-Open and listed:
-- The kit's extra DRC rules run apart from the whole run (`make
-  drc-extra`), because two of their decks take over 100 minutes each on
-  this die. The whole run leaves them out, as the command does at a
-  release of over 10,000 cells, and says so on every run. Five of the six
-  extra decks report no marker. The command runs the latch-up deck flat
-  on one thread, and it does not finish on this die, because each row's
-  abutted tie strip merges into one polygon as long as the core is wide
-  (2.5 mm). The run stopped on the 180-minute time-out, and with patience
-  3 it was still in that deck after 260 minutes (280 in a second run).
-  The item is listed in `signoff/pending` as a fault of the command
-  ('tool:'). In its place,
-  `make drc-extra-windows` runs the kit's whole extra rule deck on ten
-  overlapping windows of the same GDS, and reports no marker (run record
-  Extra DRC rules in windows). That is the project's own check, not the
-  command's, so the block is not signed off on the extra rules.
+The extra DRC rules had been listed as open. Their latch-up deck did not
+finish in 280 minutes while the rows were filled with the narrowest fill
+cells, and it takes 23 minutes with the widest first (run record Fill
+cells and the latch-up rules).
+
+Noticed and left as they are:
 - Four mutants survive (2 of 30 and 2 of 20, above the bars): `stage_gather`
   and `bist_capture_q` without reset, the gather's extra bank reads and its
   index counting while idle (the last with `scan_en` low). Proofs run
@@ -103,6 +97,9 @@ Open and listed:
 - The supply EM figure leaves 1.4 points to the limit, at the Metal1 rail
   entering its stack to the VDD strap at x = 1,019 um.
 - The three SPEFs share the kit's one extraction model.
+- The kit's density rules are not run on the block, which has no metal or
+  Activ fill of its own. They are left to the chip's fill, as the
+  integration notes say, and the sign-off run notes their absence.
 
 ## Using the repository
 
@@ -113,10 +110,9 @@ the layout flow through the clock tree and global route, the equivalence check o
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
 takes about eight minutes at eight threads. `make signoff` runs the whole
-sign-off (about 20 minutes at eight threads), the kit's extra DRC rules
-(`make drc-extra`, whose latch-up deck does not finish on this die, and
-`make drc-extra-windows`, about 50 minutes), the equivalence check of the
-routed netlist, the project's own checks and the
+sign-off (about 40 minutes at eight threads, most of it the kit's DRC
+decks), the equivalence check of the routed netlist, the project's own
+checks and the
 hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
 by mode, LEF abstract, in `build/views/`, then `make views-timing`). Each
 stage reruns only when the content of its inputs changes.
