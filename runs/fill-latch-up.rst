@@ -75,3 +75,10 @@ The project's own checks gave the same figures as before, but for supply
 EM, whose worst VSS wire moved from 21.7% to 21.8% of the DC limit and
 worst VDD via from 12.7% to 12.6%, because the fill cells' rails split the
 Metal1 rails into other segments.
+
+``make signoff`` was then repeated from a clean checkout of commit b032c0c
+at eight threads, from synthesis to the hand-off views, in 46 minutes. It
+gave SIGNOFF PASS with all 123 figures of the earlier run unchanged but a
+simulation time, and every project check passed. The lock comparison was
+not applicable there, since the checkout did not stand beside the locked
+limits, and it passed in the project's own folder.

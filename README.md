@@ -25,7 +25,9 @@ included, which gave SIGNOFF PASS with the same figures as the runs on
 commits fab5dbb and 7f1c160 (run records Whole sign-off run of the frozen
 outline, and Fill cells and the latch-up rules; figures in
 `runs/signoff.csv`). The project's own checks and the hand-off views were
-run on commit 295c444, whose layout and configuration are the same.
+run on commit 295c444, whose layout and configuration are the same, and
+`make signoff` from a clean checkout of commit b032c0c repeated every
+figure.
 The block is one level, so its flat timing is the level's own timing.
 Layout runs are listed in `runs/runs.csv`, with a record of each in
 `runs/`.
