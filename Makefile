@@ -118,12 +118,13 @@ CELL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.l
 CLOCK_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
 CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bist:constraints/spc_bist.sdc
 
-.PHONY: signoff-steps final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan
+.PHONY: signoff-steps final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
+	bad-inputs
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing
+signoff-steps: final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing bad-inputs
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -194,6 +195,21 @@ routed-floorplan: $(STAMPS)/routed-floorplan
 $(STAMPS)/routed-floorplan: final-layout FORCE
 	$(call stage,$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(FINAL_DEF), \
 	  $(FINAL_DEF) $(FLOW_CONFIG) $(PENDING) scripts/floorplan_check.tcl,$(FINAL_DEF))
+
+# every own check above, run once on a broken copy of its input, must fail on that fault
+bad-inputs: $(STAMPS)/bad-inputs
+
+$(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
+	$(call stage,FLOW_LEFS="$(FLOW_LEFS)" EM_LEFS="$(TECH_LEF) $(CELL_LEFS)" python3 scripts/bad_inputs.py \
+	  --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/6_final.spef --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_FULL) \
+	  --out $(OWN)/bad_inputs --jobs 4 --threads $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )), \
+	  $(FINAL_DEF) $(FLOW_RESULTS)/6_final.spef $(FINAL_NETLIST) $(SIGNOFF_FULL)/report.json \
+	  $(SIGNOFF_FULL)/ir/VDD.current.csv $(SIGNOFF_FULL)/ir/VSS.current.csv $(SIGNOFF_CONFIG) $(SDC) $(PENDING) \
+	  $(FLOW_CONFIG) scripts/bad_inputs.py scripts/floorplan_check.tcl scripts/clock_tree_run.sh \
+	  scripts/clock_tree_check.tcl scripts/clock_trunk_check.tcl scripts/supply_em.py scripts/bist_power.py \
+	  design.json tools/netsim_run.sh tb/spc_jtag_driver.sv tb/spc_ring_driver.sv tests/netlist/scan_shift_tb.sv \
+	  tests/netlist/scan_chains.py tests/netlist/xcheck_tb.sv, \
+	  $(OWN)/bad_inputs/summary.txt)
 
 clean:
 	rm -rf $(STAMPS) build/synth build/equiv build/signoff_bench build/signoff_early build/signoff_full build/owncheck build/netsim

@@ -136,36 +136,43 @@ foreach bterm [$block getBTerms] {
 check [expr {$on_topmetal2 == 0}] "$on_topmetal2 shapes on TopMetal2"
 check [expr {$high_signal == 0}] "$high_signal signal shapes above Metal5"
 
-# topmetal1: 5 um between lines where one is wider than 5 um and they run side by side for over 50 um
-set lines {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [$wire getTechLayer] eq $topmetal1} {
-        lappend lines [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+# 5 um between top-metal lines where one is wider than 5 um and they run side by side for over 50 um.
+# the rule is the kit's for TopMetal2, which the block leaves empty, and it is held on TopMetal1 too
+proc close_pairs {layer} {
+  set lines {}
+  foreach net [$::block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+          lappend lines [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
       }
     }
   }
-}
-set close 0
-set wide [expr {5 * $dbu}]
-set run [expr {50 * $dbu}]
-for {set i 0} {$i < [llength $lines]} {incr i} {
-  lassign [lindex $lines $i] ax0 ay0 ax1 ay1
-  for {set j [expr {$i + 1}]} {$j < [llength $lines]} {incr j} {
-    lassign [lindex $lines $j] bx0 by0 bx1 by1
-    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
-    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
-    set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-    set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-    if {$gap_x > 0 && $gap_x < $wide && $overlap_y > $run && max($ax1 - $ax0, $bx1 - $bx0) > $wide} {
-      incr close
-    } elseif {$gap_y > 0 && $gap_y < $wide && $overlap_x > $run && max($ay1 - $ay0, $by1 - $by0) > $wide} {
-      incr close
+  set close 0
+  set wide [expr {5 * $::dbu}]
+  set run [expr {50 * $::dbu}]
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    lassign [lindex $lines $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $lines]} {incr j} {
+      lassign [lindex $lines $j] bx0 by0 bx1 by1
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      if {$gap_x > 0 && $gap_x < $wide && $overlap_y > $run && max($ax1 - $ax0, $bx1 - $bx0) > $wide} {
+        incr close
+      } elseif {$gap_y > 0 && $gap_y < $wide && $overlap_x > $run && max($ay1 - $ay0, $by1 - $by0) > $wide} {
+        incr close
+      }
     }
   }
+  return [list $close [llength $lines]]
 }
-check [expr {[llength $lines] > 0 && $close == 0}] "$close pairs of [llength $lines] TopMetal1 lines closer than 5 um beside a wide one"
+lassign [close_pairs $topmetal2] close count
+check [expr {$close == 0}] "$close pairs of $count TopMetal2 lines closer than 5 um beside a wide one"
+lassign [close_pairs $topmetal1] close count
+check [expr {$count > 0 && $close == 0}] "$close pairs of $count TopMetal1 lines closer than 5 um beside a wide one"
 
 # supply taps
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
