@@ -27,7 +27,8 @@ outline, and Fill cells and the latch-up rules; figures in
 `runs/signoff.csv`). The project's own checks and the hand-off views were
 run on commit 295c444, whose layout and configuration are the same, and
 `make signoff` from a clean checkout of commit b032c0c repeated every
-figure.
+figure. The top-metal spacing figures and the broken-input runs come from
+the commit that added `make bad-inputs`, on the same layout.
 The block is one level, so its flat timing is the level's own timing.
 Layout runs are listed in `runs/runs.csv`, with a record of each in
 `runs/`.
@@ -55,12 +56,14 @@ Layout runs are listed in `runs/runs.csv`, with a record of each in
 | Static IR drop at the peak workload's power | 1.6% | 0.54% VDD, 0.52% VSS | whole sign-off |
 | Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.8% VSS; vias 12.6% and 10.8% | `make supply-em` |
 | BIST power against the peak workload (R10) | below | 53.57 mW against 61.36 mW | `make bist-power` |
-| Nothing on TopMetal2; TopMetal1 spacing | no shape; 5 um beside wide lines | 0 shapes; 0 pairs closer | `make routed-floorplan` |
+| Nothing on TopMetal2 | no shape | 0 shapes | `make routed-floorplan` |
+| Spacing of top-metal lines wider than 5 um, side by side over 50 um | 5 um on TopMetal2 (held on TopMetal1 too) | TopMetal2 has no line; 0 of 38 TopMetal1 lines closer | `make routed-floorplan` |
 | Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; gatesim passed; 99.4% and 94.5%; 28 of 30 and 18 of 20 | whole sign-off (run record BIST mutants and a stuck memory cell), and CI |
 | Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
 | Routed netlist against the RTL, own proof | equivalent | equivalent, 4,574 of 4,574 compare points | `make equiv-final` |
 | Hand-off Liberty against flat timing, every port, each corner | no more than 0.02 ns optimistic | within 0.006 ns at every corner | `make views-timing` (run record Hand-off Liberty against flat timing) |
 | Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
+| Each own check above on a broken copy of its input | fails on that fault | 9 of 9 fail as they must | `make bad-inputs` (run record Own checks on broken inputs) |
 
 ## Closed and open
 
@@ -72,7 +75,8 @@ tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
 layout with the kit's extra DRC rules included, which gave SIGNOFF PASS,
 and the project's checks of `make signoff` on it (routed-netlist
 equivalence, clock tree, trunks, EM, BIST power, floorplan, netlist
-simulations); the hand-off views, whose Liberty models agree with flat
+simulations), each of which also fails as it must on a broken copy of its
+input; the hand-off views, whose Liberty models agree with flat
 timing within 6 ps and whose abstract carries each pin's antenna areas.
 `signoff/pending` is empty, so the block is signed off at its targets.
 
@@ -112,11 +116,12 @@ the layout flow through the clock tree and global route, the equivalence check o
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
 takes about eight minutes at eight threads. `make signoff` runs the whole
-sign-off (about 40 minutes at eight threads, most of it the kit's DRC
+sign-off (about 45 minutes at eight threads, most of it the kit's DRC
 decks), the equivalence check of the routed netlist, the project's own
 checks and the
 hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
-by mode, LEF abstract, in `build/views/`, then `make views-timing`). Each
+by mode, LEF abstract, in `build/views/`, then `make views-timing`) and,
+last, `make bad-inputs`, which runs each own check on a broken input. Each
 stage reruns only when the content of its inputs changes.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
