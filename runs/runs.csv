@@ -22,3 +22,4 @@ equiv-final,2026-12-25,"layout b29352f",equivalence,,,,,,,,"routed netlist prove
 fill-widest-first,2026-12-25,"layout 7ef7580, configuration 9887351",sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"fill widest first (171,068 fill cells for 577,741); SIGNOFF PASS with the extra DRC rules in, 37 minutes at 8 threads, latch-up deck 23 minutes"
 signoff-clean-checkout,2026-12-25,b032c0c,sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"make signoff from a clean checkout, 46 minutes at 8 threads; SIGNOFF PASS and every project check passed; all 123 figures as before"
 bad-inputs,2026-12-25,"layout 7ef7580",own checks,,,,,,,,"each own check on a broken copy of its input: 9 of 9 failed on their faults in 3.5 minutes at 4 jobs of 2 threads; the step failed with one case left unbroken"
+signoff-clean-checkout-2,2026-12-25,59426f5,sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"make signoff from a clean checkout, 50 minutes at 8 threads; SIGNOFF PASS, every own check passed and 9 of 9 failed on their broken inputs; 122 of 123 figures as before, the other the bench run time"

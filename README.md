@@ -26,9 +26,9 @@ commits fab5dbb and 7f1c160 (run records Whole sign-off run of the frozen
 outline, and Fill cells and the latch-up rules; figures in
 `runs/signoff.csv`). The project's own checks and the hand-off views were
 run on commit 295c444, whose layout and configuration are the same, and
-`make signoff` from a clean checkout of commit b032c0c repeated every
-figure. The top-metal spacing figures and the broken-input runs come from
-the commit that added `make bad-inputs`, on the same layout.
+`make signoff` from clean checkouts of commits b032c0c and 59426f5
+repeated every figure (50 minutes at eight threads on 59426f5, which
+added the top-metal spacing figures and `make bad-inputs`).
 The block is one level, so its flat timing is the level's own timing.
 Layout runs are listed in `runs/runs.csv`, with a record of each in
 `runs/`.
@@ -116,7 +116,7 @@ the layout flow through the clock tree and global route, the equivalence check o
 run --early` on the placed DEF, the floorplan and scan check, and the
 netlist simulations (scan shift, unknowns after reset, BIST replay). It
 takes about eight minutes at eight threads. `make signoff` runs the whole
-sign-off (about 45 minutes at eight threads, most of it the kit's DRC
+sign-off (about 50 minutes at eight threads, most of it the kit's DRC
 decks), the equivalence check of the routed netlist, the project's own
 checks and the
 hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
