@@ -144,8 +144,51 @@ then the SRAM read captures at +0.89 ns.
 Clock
 -----
 
-``clk`` enters at the south-west corner. The root and the top two buffer
-levels are to run on Metal4 and Metal5 at twice minimum width and spacing,
-up the corridor, through the logic region and up the column gaps to the
-bank channels, for an insertion delay of 3.0 ns or less and a skew of
-0.6 ns or less, the macros' clock pins included.
+``clk`` enters on Metal2 at the south-west corner, 14.88 um from the west
+edge. Its root net climbs the clock corridor on Metal4 and turns east on
+Metal5 to the first buffer. The first two buffer levels hold one buffer
+each, and the second drives three buffers in the logic region below the bank
+rows, from which the tree fans out to the banks, the queue and the logic.
+The root net and the nets of the first two levels are the trunk. They carry
+the rule ``clock_trunk`` of twice the least width and spacing on Metal4 and
+Metal5 (0.40 um wide against the layers' 0.20 um, and 0.42 um apart) and are
+kept to those two layers. ``make clock-trunk`` found 535.7, 545.3 and
+1,042.1 um of wire on the three nets, every piece longer than 2 um on Metal4
+or Metal5 and 0.40 um wide, the shorter ones being pin access.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock trees
+   :end-before: .. end clock trees
+
+The figures in these tables are counted in the routed DEF by
+``scripts/integration_tables.py``, which walks each tree from its port
+through buffers, inverters and clock gates. A leaf buffer drives a register,
+a macro clock pin or a clock gate. The tree builder named exactly those
+buffers ``clkbuf_leaf_*``, except in the tree of ``tck``, where the inverter
+that clocks the falling-edge ``tdo`` register is the leaf and the buffer
+before it carries the leaf name. ``ring_clk`` and ``tck`` have trees of
+their own.
+
+Insertion delay and skew of ``clk`` are taken from the pin to every register
+and to the macros' clock pins, with the early and late derates of the
+constraints, by ``make clock-tree`` on the whole sign-off run's extraction
+of the layout of commit 7ef7580. The func, shift and bist modes give the
+same figures. The insertion delay is limited to 3.0 ns and the skew to
+0.6 ns.
+
+.. list-table:: Insertion and skew of clk
+   :header-rows: 1
+   :widths: 16 28 20
+
+   * - Corner
+     - Insertion (ns)
+     - Skew (ns)
+   * - slow
+     - 1.728 to 2.221
+     - 0.493
+   * - typical
+     - 1.112 to 1.425
+     - 0.313
+   * - fast
+     - 0.742 to 0.971
+     - 0.230
