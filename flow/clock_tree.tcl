@@ -26,6 +26,42 @@ foreach clock {clk ring_clk tck} {
   }
 }
 
+# Strong tree buffers that the builder puts side by side on the two rows facing one VDD rail
+# feed that rail from both rows, while their VSS current leaves by two rails. At the v channel
+# such a group made the rail carry half as much again as any VSS rail into its stack. Each
+# strong buffer with another one on its VDD rail close by is padded, so that legalizing spreads
+# the group over more rows.
+proc vdd_rail {inst} {
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MY}} {
+    return [$box yMax]
+  }
+  return [$box yMin]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set reach [expr {round($::env(CLOCK_SPREAD_REACH) * $dbu)}]
+set by_rail [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] in $::env(CLOCK_SPREAD_CELLS)} {
+    dict lappend by_rail [vdd_rail $inst] [list [[$inst getBBox] xMin] [$inst getName]]
+  }
+}
+set crowded {}
+dict for {rail group} $by_rail {
+  set group [lsort -integer -index 0 $group]
+  foreach left [lrange $group 0 end-1] right [lrange $group 1 end] {
+    if {[lindex $right 0] - [lindex $left 0] <= $reach} {
+      lappend crowded [lindex $left 1] [lindex $right 1]
+    }
+  }
+}
+set crowded [lsort -unique $crowded]
+if {[llength $crowded]} {
+  set_placement_padding -instances [get_cells $crowded] -left $::env(CLOCK_SPREAD_SITES) -right $::env(CLOCK_SPREAD_SITES)
+}
+puts "clock tree: [llength $crowded] strong buffers share a VDD rail within $::env(CLOCK_SPREAD_REACH) um, padded by $::env(CLOCK_SPREAD_SITES) sites"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -67,6 +67,9 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 export CLOCK_TRUNK_LEVELS     = 2
 export CLOCK_TRUNK_CELLS      = sg13g2_buf_* sg13g2_inv_*
 export CLOCK_MEND_BUFFER      = sg13g2_buf_8
+export CLOCK_SPREAD_CELLS     = sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_SPREAD_REACH     = 30
+export CLOCK_SPREAD_SITES     = 8
 
 # repair
 export HOLD_SLACK_MARGIN  = 0.1
