@@ -23,3 +23,7 @@ fill-widest-first,2026-12-25,"layout 7ef7580, configuration 9887351",sign-off,0.
 signoff-clean-checkout,2026-12-25,b032c0c,sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"make signoff from a clean checkout, 46 minutes at 8 threads; SIGNOFF PASS and every project check passed; all 123 figures as before"
 bad-inputs,2026-12-25,"layout 7ef7580",own checks,,,,,,,,"each own check on a broken copy of its input: 9 of 9 failed on their faults in 3.5 minutes at 4 jobs of 2 threads; the step failed with one case left unbroken"
 signoff-clean-checkout-2,2026-12-25,59426f5,sign-off,0.606,0.00,0.057,0,0,1032395,51.6,"make signoff from a clean checkout, 50 minutes at 8 threads; SIGNOFF PASS, every own check passed and 9 of 9 failed on their broken inputs; 122 of 123 figures as before, the other the bench run time"
+em-pad-all,2026-12-25,"7ef7580, all 689 strong tree buffers padded 4 sites",route,0.651,0.00,0.048,1,0,,,"sign-off power, IR and slack only: VDD rail 29.1%, VSS 21.6% of the DC limit; one track over at the west gap and v channel corner after repair, not kept"
+em-pad-upper,2026-12-25,"7ef7580, 283 strong buffers above the leaves padded 8 sites",route,0.342,0.00,0.058,1,0,,,"sign-off power, IR and slack only: VDD 19.2%, VSS 21.2%; same overflow, not kept"
+em-pad-channels,2026-12-25,"7ef7580, 72 of those in the bank channels padded 8 sites",route,0.635,0.00,0.055,1,0,,,"sign-off power, IR and slack only: VDD 23.0%, VSS 21.3%; same overflow, not kept"
+em-pad-shared-rail,2026-12-25,b95dfcd,route,0.604,0.00,0.057,0,0,,,"sign-off power, IR and slack only: 164 strong tree buffers sharing a VDD rail within 30 um padded 8 sites; VDD 21.1%, VSS 20.0%; IR 0.53%; kept"
