@@ -100,11 +100,30 @@ if {$outputs eq "check"} {
     readable $out/spc_$name.spef
   }
 
+  # The mode SDCs must stand alone for the chip's timer, so no line may read a file or name a
+  # path, whether into the sign-off installation, the repository or elsewhere.
+  set root [file normalize [setting VIEWS_ROOT]]
   foreach name [setting VIEWS_MODES] {
-    readable $out/spc_$name.sdc
+    set file $out/spc_$name.sdc
+    readable $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set number 0
+    foreach line $lines {
+      incr number
+      if {[regexp {^\s*(source|read_sdc|include)\s} $line]
+          || [regexp {(^|[\s\{"\[])(/|\.\./|(constraints|scripts|signoff|flow|tools|tests|build)/)} $line]
+          || [string first $root $line] >= 0} {
+        error "$file:$number does not stand alone: [string range $line 0 150]"
+      }
+    }
   }
-  readable $out/spc.gds
-  readable $out/spc.v
+  puts "sdc: [llength [setting VIEWS_MODES]] modes, no file read and no path named"
+
+  foreach file {spc.gds spc.v spc_mbist.svf spc_ir.rpt spc_em.rpt} {
+    readable $out/$file
+  }
   if {![catch {exec grep -q sg13g2_fill_ $out/spc.v}]} {
     error "$out/spc.v still holds fill cells"
   }
@@ -190,14 +209,31 @@ if {"lef" in $outputs} {
   add_pin_antennas $out/spc.lef [need VIEWS_LEFS]
 }
 
-# parasitics, extracted at this corner, or read from a file that an earlier session wrote
-if {"spef" in $outputs} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file [need VIEWS_RULES]
-  write_spef $out/spc_$corner.spef
-  read_spef $out/spc_$corner.spef
-} elseif {[info exists env(VIEWS_SPEF)] && $env(VIEWS_SPEF) ne ""} {
-  read_spef [need VIEWS_SPEF]
+# parasitics of the corner, as the sign-off run extracted them
+if {[info exists env(VIEWS_SPEF)] && $env(VIEWS_SPEF) ne ""} {
+  set spef [need VIEWS_SPEF]
+  read_spef $spef
+}
+
+# every net of the layout annotated from the corner's file
+if {"annotation" in $outputs} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "parasitic annotation report not understood: $annotation"
+  }
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      incr nets
+    }
+  }
+  set spef_nets [exec grep -c {^\*D_NET } $spef]
+  puts "spef $corner: $spef_nets nets in [file tail $spef], $nets in the layout,\
+    $unannotated drivers without parasitics, $partial partly annotated"
+  if {$unannotated || $partial || $spef_nets != $nets} {
+    error "$spef does not annotate every net of [setting VIEWS_DEF]"
+  }
 }
 
 # the constraints follow the built tree, so the port budgets take their reference pins from it
@@ -205,15 +241,107 @@ set ::clock_tree_built 1
 
 # write_timing_model adds the SDC's input driver and output load on top of each arc's own
 # table (20 fF made every output up to 0.095 ns late), so the model's SDC has neither
-if {"liberty" in $outputs} {
-  set model $out/work/spc_func_$corner.sdc
+if {"grid" in $outputs || "loads" in $outputs} {
+  set model $out/work/spc_func_[setting VIEWS_SESSION].sdc
   file mkdir [file dirname $model]
   set channel [open $model w]
   puts -nonewline $channel [model_sdc [need VIEWS_SDC]]
   close $channel
   source $model
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name spc_$corner -cell_name spc $out/spc_$corner.lib
+  set data_ports [all_inputs -no_clocks]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_ports [get_full_name $source]]
+    }
+  }
+}
+
+# The writer gives every setup and hold arc one value, taken at the present input edge, so a
+# model is written for each pair of data and clock transitions and scripts/model_tables.py
+# builds the tables from them.
+proc write_model {file data clock} {
+  set_input_transition $data $::data_ports
+  set_input_transition $clock $::clock_ports
+  write_timing_model -library_name spc_$::corner -cell_name spc $file
+}
+
+if {"grid" in $outputs} {
+  foreach data [setting VIEWS_DATA_TRANSITIONS] {
+    foreach clock [setting VIEWS_TRANSITIONS] {
+      write_model $out/work/spc_${corner}_${data}_$clock.lib $data $clock
+    }
+  }
+}
+
+# output pins of a model: capacitance and load index
+proc output_loads {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set loads [dict create]
+  foreach body [lrange [split [string map [list "\n    pin(" \x01] $text] \x01] 1 end] {
+    if {![regexp {^"([^"]+)"\) \{\s*direction : (\w+);} $body -> pin direction] || $direction ne "output"} {
+      continue
+    }
+    if {![regexp {capacitance : ([0-9.]+);} $body -> capacitance]
+        || ![regexp {index_1\("([^"]+)"\)} $body -> index]} {
+      error "$file: output $pin has no capacitance or no load table"
+    }
+    dict set loads $pin [list $capacitance [lmap value [split $index ,] {string trim $value}]]
+  }
+  if {[dict size $loads] == 0} {
+    error "$file: no output pins read"
+  }
+  return $loads
+}
+
+# The writer takes each output's delay from its driver's table at a lumped load and leaves out
+# the wire to the port, whose delay grows with the load outside, so every output is timed flat
+# at each load of its table, without derates as in the writer.
+if {"loads" in $outputs} {
+  set first [lindex [setting VIEWS_TRANSITIONS] 0]
+  write_model $out/work/spc_${corner}_loads.lib $first $first
+  set loads [output_loads $out/work/spc_${corner}_loads.lib]
+  unset_timing_derate
+  set channel [open $out/work/spc_${corner}_loads.tsv w]
+  foreach clock [all_clocks] {
+    lassign [$clock waveform] rise fall
+    foreach source [get_property $clock sources] {
+      puts $channel [format "clock\t%s\t%.6f\t%.6f" [get_full_name $source] \
+        [sta::time_sta_ui $rise] [sta::time_sta_ui $fall]]
+    }
+  }
+
+  set points [tcl::mathfunc::max {*}[lmap entry [dict values $loads] {llength [lindex $entry 1]}]]
+  for {set point 0} {$point < $points} {incr point} {
+    set timed {}
+    dict for {pin entry} $loads {
+      lassign $entry capacitance index
+      set outside -1.0
+      if {$point < [llength $index]} {
+        set outside [expr {[lindex $index $point] - $capacitance}]
+      }
+      if {$outside >= 0} {
+        lappend timed $pin
+      }
+      set_load [expr {max($outside, 0.0)}] [get_ports $pin]
+    }
+    # The timer keeps each net's reduced parasitics and would not see the new loads, so the
+    # parasitics are read again.
+    read_spef $spef
+    foreach pin $timed {
+      set port [sta::get_port_pin [get_ports $pin]]
+      set row [list load $pin $point [lindex [dict get $loads $pin] 1 $point]]
+      foreach property {arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+        lappend row [get_property $port $property]
+      }
+      puts $channel [join $row "\t"]
+    }
+  }
+  close $channel
+  puts "loads $corner: [dict size $loads] outputs timed flat at up to $points loads each"
 }
 
 if {"sdc" in $outputs} {

@@ -2,14 +2,28 @@
 # take the same boundary constraints, so each port's worst slack must agree within the tolerance.
 # The model carries the clock's insertion delay as clock tree arcs, which count only with
 # propagated clocks.
-foreach name {TIMING_SIDE TIMING_CORNER TIMING_DIR} {
+foreach name {TIMING_SIDE TIMING_CORNER TIMING_POINT TIMING_DIR} {
   if {![info exists env($name)] || $env($name) eq ""} {
     error "$name is not set"
   }
 }
 set side $env(TIMING_SIDE)
 set corner $env(TIMING_CORNER)
+set point $env(TIMING_POINT)
 set dir $env(TIMING_DIR)
+
+# operating points: output load in pF, data and clock transitions in ns
+set points {
+  light {0.020 0.0 0.0}
+  heavy {0.100 1.0 0.0}
+  edge {0.100 1.0 0.15}
+}
+if {![dict exists $points $point]} {
+  error "unknown operating point $point"
+}
+lassign [dict get $points $point] load transition clock_transition
+set label "$corner $point"
+set flat_file $dir/flat_${corner}_$point.tsv
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -25,13 +39,23 @@ proc need {name} {
 
 # ports by clock; tdo is launched and taken on falling edges of tck
 set inputs {
-  clk {cand_valid cand_data[*] clus_u_valid clus_u_eoe clus_u_data[*] clus_v_valid clus_v_eoe clus_v_data[*]}
-  ring_clk {ring_si ring_shift_en ring_update}
+  clk {cand_valid cand_data[*] clus_u_valid clus_u_eoe clus_u_data[*] clus_v_valid clus_v_eoe clus_v_data[*]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+  ring_clk {ring_si ring_shift_en ring_update scan_in[7]}
   tck {tms tdi}
 }
 set outputs {
-  clk {cand_ready res_valid res_data[*]}
-  ring_clk {ring_so}
+  clk {cand_ready res_valid res_data[*]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+  ring_clk {ring_so scan_out[7]}
+}
+
+# The resets are asserted asynchronously and released through synchronizers, so they keep no
+# hold check, as in the block's constraints. Their recovery is compared with the model's setup arc.
+set resets {
+  clk rst_n
+  ring_clk ring_rst_n
+  tck trst_n
 }
 
 proc boundary {} {
@@ -46,7 +70,13 @@ proc boundary {} {
     set_output_delay 0.0 -clock $clock [get_ports $names]
   }
   set_output_delay 0.0 -clock tck -clock_fall [get_ports tdo]
-  set_load 0.020 [all_outputs]
+  dict for {clock name} $::resets {
+    set_input_delay 0.0 -clock $clock [get_ports $name]
+    set_false_path -hold -from [get_ports $name]
+  }
+  set_load $::load [all_outputs]
+  set_input_transition $::transition [get_ports [concat {*}[dict values $::inputs] {*}[dict values $::resets]]]
+  set_input_transition $::clock_transition [get_ports {clk ring_clk tck}]
   set_propagated_clock [all_clocks]
 }
 
@@ -54,7 +84,11 @@ proc boundary {} {
 proc port_slacks {} {
   set slacks [dict create]
   foreach delay {max min} {
-    foreach port [get_ports [concat {*}[dict values $::inputs]]] {
+    set from [concat {*}[dict values $::inputs]]
+    if {$delay eq "max"} {
+      lappend from {*}[dict values $::resets]
+    }
+    foreach port [get_ports $from] {
       set path [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
       if {[llength $path] == 0} {
         error "no timed $delay path from [get_full_name $port]"
@@ -87,12 +121,21 @@ if {$side eq "flat"} {
   boundary
   set_case_analysis 0 [bist_enable_pins]
   set slacks [port_slacks]
-  set channel [open $dir/flat_$corner.tsv w]
+  set channel [open $flat_file w]
   dict for {port slack} $slacks {
     puts $channel "$port\t$slack"
   }
   close $channel
-  puts "flat $corner: [dict size $slacks] ports"
+  foreach delay {max min} {
+    set worst ""
+    dict for {key slack} $slacks {
+      if {[lindex $key 1] eq $delay && ($worst eq "" || $slack < [lindex $worst 0])} {
+        set worst [list $slack [lindex $key 0]]
+      }
+    }
+    puts [format "flat %s %s: worst slack %.3f ns (%s)" $label [expr {$delay eq "max" ? "setup" : "hold"}] {*}$worst]
+  }
+  puts "flat $label: [dict size $slacks] slacks"
   exit 0
 }
 
@@ -125,7 +168,6 @@ link_design spc_top
 boundary
 set model [port_slacks]
 
-set flat_file $dir/flat_$corner.tsv
 if {![file readable $flat_file]} {
   error "$flat_file is missing"
 }
@@ -152,7 +194,7 @@ foreach delay {max min} {
       continue
     }
     if {![dict exists $model $key]} {
-      puts "FAIL $corner $port: no $delay path in the model"
+      puts "FAIL $label $port: no $delay path in the model"
       incr failed
       continue
     }
@@ -164,20 +206,20 @@ foreach delay {max min} {
       set worse [list $gap $port]
     }
     if {$gap > $optimism || $gap < -$pessimism} {
-      puts [format "FAIL %s %s %s: model slack %.3f ns, flat %.3f ns" $corner $port $delay [dict get $model $key] $slack]
+      puts [format "FAIL %s %s %s: model slack %.3f ns, flat %.3f ns" $label $port $delay [dict get $model $key] $slack]
       incr failed
     }
   }
   if {$better eq ""} {
-    puts "FAIL $corner: no $delay slack read"
+    puts "FAIL $label: no $delay slack read"
     incr failed
     continue
   }
-  puts [format "%s %s: model minus flat from %.3f ns (%s) to %.3f ns (%s)" $corner \
+  puts [format "%s %s: model minus flat from %.3f ns (%s) to %.3f ns (%s)" $label \
     [expr {$delay eq "max" ? "setup" : "hold"}] [lindex $worse 0] [lindex $worse 1] [lindex $better 0] [lindex $better 1]]
 }
 if {[dict size $model] != [dict size $flat]} {
-  puts "FAIL $corner: [dict size $model] slacks in the model, [dict size $flat] flat"
+  puts "FAIL $label: [dict size $model] slacks in the model, [dict size $flat] flat"
   incr failed
 }
 
@@ -186,20 +228,21 @@ set reason ""
 if {[info exists env(TIMING_PENDING)] && [file readable $env(TIMING_PENDING)]} {
   set channel [open $env(TIMING_PENDING)]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^liberty-model\s+(.+)$} $line -> reason]} {
+    if {[regexp "^liberty-model-$point\\s+(.+)\$" $line -> reason]} {
       break
     }
   }
   close $channel
 }
-set summary [format "%s: %d ports, at most %.3f ns better and %.3f ns worse in the model" $corner \
-  [expr {[dict size $flat] / 2}] $optimism $pessimism]
+set ports [lsort -unique [lmap key [dict keys $flat] {lindex $key 0}]]
+set summary [format "%s: %d ports, %d of %d slacks outside, at most %.3f ns better and %.3f ns worse in the model" \
+  $label [llength $ports] $failed [dict size $flat] $optimism $pessimism]
 if {$failed && $reason ne ""} {
-  puts "OPEN $summary (liberty-model: $reason)"
+  puts "OPEN $summary (liberty-model-$point: $reason)"
   exit 0
 }
 if {!$failed && $reason ne ""} {
-  puts "FAIL $summary, but liberty-model is still listed as open"
+  puts "FAIL $summary, but liberty-model-$point is still listed as open"
   exit 1
 }
 puts "[expr {$failed ? "FAIL" : "PASS"}] $summary"
