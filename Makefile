@@ -225,3 +225,21 @@ readme-picture: final-layout
 
 # hand-off views: GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract
 include scripts/views.mk
+
+# the sign-off run's four surviving mutants, each proved against the original RTL in a miter
+# (tests/proofs, run record Mutant proofs); outside ci and signoff
+PROOFS := build/proofs
+PROOF_INPUTS := $(RTL) tb/models/sg13g2_slgcp_1.sv $(wildcard tests/proofs/*)
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs: $(STAMPS)/mutant-proofs
+
+$(STAMPS)/mutant-proofs: FORCE
+	$(call stage,tests/proofs/run.sh proof $(PROOFS) $(THREADS),$(PROOF_INPUTS),$(PROOFS)/proof.txt)
+
+# each miter on a planted fault or without the assumption that its proof rests on, which must fail
+mutant-proofs-bad: $(STAMPS)/mutant-proofs-bad
+
+$(STAMPS)/mutant-proofs-bad: FORCE
+	$(call stage,tests/proofs/run.sh bad $(PROOFS) $(THREADS),$(PROOF_INPUTS),$(PROOFS)/bad.txt)
