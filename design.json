@@ -56,16 +56,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=result_order",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_queue.g_macro[1]",
       "+test=ring_update",
+      "+test=ring_wait",
       "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_tap",
-      "+test=reset_all",
+      "+test=reset_ring,reset_tap",
       "+test=aliasing",
       "+test=slots",
-      "+test=random +seed=1"
+      "+test=reset_all,random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

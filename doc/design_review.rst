@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan found R11 to
-R14. Each row gives the failing case, its severity, the fix now in the
+R16. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the bench run or flow run that
-covers it. Bench runs are named by their plusargs (``test=NAME``).
+covers it. Bench runs are named by their plusargs (``test=NAME``), and a run
+of several tests lists them in order (``test=reset_ring,reset_tap``).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Four-phase level handshakes, idle after either reset. The receiver
        acts only on a rising edge of its synchronized request, and its
        stages and history flop reset to 1.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_tap``
+     - ``test=reset_core``, ``test=reset_ring,reset_tap``
    * - R2
      - With 8-bit tags, a candidate that waits 128 events in the queue
        misreads its slot's age, and at 256 it is paired with another
@@ -118,7 +119,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - A receiver acknowledges a request found high after its reset without
        acting on it. The status link sends continuously, so the TAP's copy
        recovers by itself.
-     - ``test=reset_tap``, ``test=reset_core``
+     - ``test=reset_ring,reset_tap``, ``test=reset_core``
    * - R13
      - Candidates of the event whose end of event ends the drop mode found
        their slot neither closed nor newer, and blocked the queue until the
@@ -136,4 +137,26 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - ``ring_rst_n`` keeps the shift register's contents. The core's
        acknowledge stays high until its copy is done, and the ring ignores
        shifts while it is high, also after its own reset.
-     - ``test=reset_ring``
+     - ``test=reset_ring,reset_tap``
+   * - R15
+     - A shadow load waits until the gather, lanes and rank network are
+       empty. Had the window unit kept taking candidates from a full queue
+       whose events arrive during the update, the ring would stay busy with
+       no bound, and a master shifting 40 ``ring_clk`` cycles after
+       ``ring_update`` would lose its shifts.
+     - high
+     - Once the core has seen the request, the window unit takes no further
+       candidate. Queued candidates are answered after the load, all-invalid
+       when their events were stored before it. A ring master waits until
+       the 40th ``ring_clk`` edge after the ``ring_update`` edge before it
+       shifts again.
+     - ``test=ring_wait``
+   * - R16
+     - A candidate of a lost event gets its all-invalid result without a
+       bank read. On a shorter path it could overtake the result of a
+       gathered candidate accepted a few cycles earlier, and results would
+       leave out of acceptance order.
+     - medium
+     - None. The candidate passes through the normal pipeline with no
+       clusters, so its result cannot overtake an earlier one.
+     - ``test=result_order``

@@ -172,12 +172,23 @@ The ring is a 464-bit shift register clocked by ``ring_clk``. On each edge
 with ``ring_shift_en`` high, the ring idle and ``ring_rst_n`` high, bit 463
 takes ``ring_si`` and bit k takes bit k + 1, so ``ring_so`` shows bit 0 and a
 host shifts a word's bit 0 first. The combiners of the chip are
-daisy-chained through ``ring_si`` and ``ring_so``. The ring is busy from a
-``ring_update`` edge until the core has loaded its shadow copy (at most 40
-``ring_clk`` cycles), and ignores shifts and updates while busy. After
-``ring_rst_n`` rises, the ring is also busy until its reset synchronizer and
-acknowledge synchronizer have settled, and takes shifts and updates from the
-fifth rising edge of ``ring_clk`` on.
+daisy-chained through ``ring_si`` and ``ring_so``.
+
+The ring is busy from a ``ring_update`` edge until the core has loaded its
+shadow copy, and ignores shifts and updates while busy. Once the core has
+seen the request, the window unit takes no further candidate from the queue,
+so the load waits only for the candidates already past the event check. With
+no BIST run in progress the ring is free again by the 40th rising edge of
+``ring_clk`` after the ``ring_update`` edge, and a ring master must not shift
+or raise ``ring_update`` before that edge. A BIST run in progress delays the
+load until the run has ended. Candidates left in the queue are
+answered after the load. Their events, if already stored, are lost at the
+load, so each of these candidates gets an all-invalid result, in acceptance
+order.
+
+After ``ring_rst_n`` rises, the ring is also busy until its reset
+synchronizer and acknowledge synchronizer have settled, and takes shifts and
+updates from the fifth rising edge of ``ring_clk`` on.
 
 .. list-table:: Ring map
    :header-rows: 1

@@ -477,13 +477,32 @@ leaving reset waits until the receiver's acknowledge is low.
 Shadow load. A rising edge of ``ring_update`` on ``ring_clk`` raises the
 request when the ring is idle. The ring is busy while its request or its
 synchronized acknowledge is high, and ignores ``ring_shift_en`` and
-``ring_update`` while busy. The core acknowledges at once, then holds
-``cand_ready`` low until the gather, the conversion and pair lanes and the
-rank network are empty, and until any BIST run has ended. It then copies the
-ring into the shadow registers in one cycle, sets the configured flag, marks
-every stored event lost and puts both loaders into drop mode. An update
-completes within 40 ``ring_clk`` cycles of the ``ring_update`` edge when no
-BIST run is in progress.
+``ring_update`` while busy. The core acknowledges at once and holds
+``cand_ready`` low. Once the core has seen the request, the window unit takes
+no further candidate from the queue. This holds from the sixth rising edge of
+``clk`` after the ``ring_update`` edge at the latest, which allows two
+synchronizer stages, the request edge, the controller and one cycle for a
+synchronizer that resolves late. The core then waits until the gather, the
+conversion and pair lanes and the rank network are empty, and until any BIST
+run has ended. It copies the ring into the shadow registers in one cycle,
+sets the configured flag, marks every stored event lost and puts both loaders
+into drop mode.
+
+Candidates still in the queue stay there and are checked after the load.
+Clusters that arrive while the load is pending are stored as usual and lost
+at the load with the other stored events, so a queued candidate whose event
+was stored, in whole or in part, before the load gets an all-invalid result.
+Results leave in acceptance order as always.
+
+Because the load waits only for the candidates already past the event check,
+an update completes within 40 ``ring_clk`` cycles of the ``ring_update`` edge
+when no BIST run is in progress. A ring master must therefore not shift or
+raise ``ring_update`` again before the 40th rising edge of ``ring_clk`` after
+the ``ring_update`` edge. The bench run ``test=ring_wait`` measures 11 to 14
+cycles with a full queue and a candidate of eight clusters per layer entering
+the gather as the request arrives. A gather through two full regions of
+clusters that are mostly out of window takes longer and is not timed by the
+bench.
 
 BIST start. An Update-DR of MBIST_CTRL with bit 15 set raises the request
 when the link is idle; otherwise the update is ignored and MBIST_CTRL keeps
