@@ -41,6 +41,9 @@ Sizes
    * - Cells routed in the frozen outline
      - 1.032 mm2, 51.6%
      - Run freeze-2566-gap225
+   * - Cells routed, release 1.0
+     - 1.040 mm2, 51.8%
+     - Run release-1.0
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
@@ -152,9 +155,16 @@ rows, from which the tree fans out to the banks, the queue and the logic.
 The root net and the nets of the first two levels are the trunk. They carry
 the rule ``clock_trunk`` of twice the least width and spacing on Metal4 and
 Metal5 (0.40 um wide against the layers' 0.20 um, and 0.42 um apart) and are
-kept to those two layers. ``make clock-trunk`` found 535.7, 545.3 and
-1,042.1 um of wire on the three nets, every piece longer than 2 um on Metal4
+kept to those two layers. ``make clock-trunk`` found 535.7, 503.6 and
+1,069.4 um of wire on the three nets, every piece longer than 2 um on Metal4
 or Metal5 and 0.40 um wide, the shorter ones being pin access.
+
+Once the tree is built, every sg13g2_buf_8 or sg13g2_buf_16 tree buffer
+that has another one within 30 um on its VDD rail is padded by 8 sites
+before the cells are legalized, which spreads such a group over more rows.
+Two facing rows of strong buffers at the v channel otherwise fed one VDD
+rail, which then carried half as much again as any VSS rail (run record
+Supply EM on the VDD rail at the v channel).
 
 .. include:: integration_tables.rst
    :start-after: .. begin clock trees
@@ -172,8 +182,8 @@ their own.
 Insertion delay and skew of ``clk`` are taken from the pin to every register
 and to the macros' clock pins, with the early and late derates of the
 constraints, by ``make clock-tree`` on the whole sign-off run's extraction
-of the layout of commit 7ef7580. The func, shift and bist modes give the
-same figures. The insertion delay is limited to 3.0 ns and the skew to
+of the layout of release 1.0 (commit f40ba2b). The func, shift and bist
+modes give the same figures. The insertion delay is limited to 3.0 ns and the skew to
 0.6 ns.
 
 .. list-table:: Insertion and skew of clk
@@ -184,11 +194,11 @@ same figures. The insertion delay is limited to 3.0 ns and the skew to
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 1.728 to 2.221
-     - 0.493
+     - 1.719 to 2.208
+     - 0.489
    * - typical
-     - 1.112 to 1.425
-     - 0.313
+     - 1.101 to 1.409
+     - 0.308
    * - fast
-     - 0.742 to 0.971
-     - 0.230
+     - 0.739 to 0.953
+     - 0.214
