@@ -27,3 +27,5 @@ em-pad-all,2026-12-25,"7ef7580, all 689 strong tree buffers padded 4 sites",rout
 em-pad-upper,2026-12-25,"7ef7580, 283 strong buffers above the leaves padded 8 sites",route,0.342,0.00,0.058,1,0,,,"sign-off power, IR and slack only: VDD 19.2%, VSS 21.2%; same overflow, not kept"
 em-pad-channels,2026-12-25,"7ef7580, 72 of those in the bank channels padded 8 sites",route,0.635,0.00,0.055,1,0,,,"sign-off power, IR and slack only: VDD 23.0%, VSS 21.3%; same overflow, not kept"
 em-pad-shared-rail,2026-12-25,b95dfcd,route,0.604,0.00,0.057,0,0,,,"sign-off power, IR and slack only: 164 strong tree buffers sharing a VDD rail within 30 um padded 8 sites; VDD 21.1%, VSS 20.0%; IR 0.53%; kept"
+release-1.0,2026-12-26,f40ba2b,sign-off,0.604,0.00,0.057,0,0,1040100,51.8,"make signoff from a clean checkout, 63 minutes at 8 threads, kit's extra DRC rules included; SIGNOFF PASS, every own check passed, 9 of 9 failed on their broken inputs; runs/signoff.csv recorded"
+release-1.0-release-run,2026-12-26,f40ba2b,sign-off,0.604,0.00,0.057,0,0,1040100,51.8,"signoff run --release on the same checkout, 23 minutes at 6 threads; SIGNOFF PASS with nothing open (extra DRC rules left out by the release at this size)"

@@ -10,135 +10,82 @@ times.
 
 ![Routed layout: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between, TopMetal1 straps upright](doc/layout.png)
 
-The picture is the routed layout of commit 7ef7580 in the frozen outline,
-with its wires and supply straps, drawn by `make readme-picture`
-(`scripts/layout_picture.tcl`).
+## Release 1.0
 
-## Targets and figures
-
-The figures are from the layout of commit 7ef7580 (RTL frozen at commit
-276150b, outline 2,566.2 x 1,833 um, routed at 8 threads) unless a row says
-otherwise. That layout is the one of commit b29352f with the rows filled
-widest first. The sign-off figures come from the whole sign-off run of it
-with the configuration of commit 9887351, the kit's extra DRC rules
-included, which gave SIGNOFF PASS with the same figures as the runs on
-commits fab5dbb and 7f1c160 (run records Whole sign-off run of the frozen
-outline, and Fill cells and the latch-up rules; figures in
-`runs/signoff.csv`). The project's own checks and the hand-off views were
-run on commit 295c444, whose layout and configuration are the same, and
-`make signoff` from clean checkouts of commits b032c0c and 59426f5
-repeated every figure (50 minutes at eight threads on 59426f5, which
-added the top-metal spacing figures and `make bad-inputs`).
-The block is one level, so its flat timing is the level's own timing.
-Layout runs are listed in `runs/runs.csv`, with a record of each in
-`runs/`.
+Release 1.0 is commit f40ba2b. Its layout and the runs below give every
+figure in this file: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
+clean checkout (SIGNOFF PASS, the kit's extra DRC rules included, and every
+project check passed), and `signoff run signoff/spc.toml --release` on the
+same checkout (SIGNOFF PASS with nothing open). The run record Release 1.0
+gives their report lines. `signoff/pending` is empty: the block is signed
+off at its targets.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Setup, func and bist, slow corner, 5% OCV, extracted | slack not negative at 7.5 ns | +0.606 ns | whole sign-off |
-| Setup, shift (40 ns), slow corner | not negative | +1.975 ns | whole sign-off |
-| Hold, every mode, fast and slow corner | not negative | +0.057 ns (fast), +0.072 ns (slow) | whole sign-off |
-| `tdo`, counted from the falling edge of `tck` (design review R4) | 50 ns | 48.9 ns left to the outside before the next rising edge | whole sign-off |
-| Placed worst setup slack, scan and clock gates in | -0.375 ns or better | +0.39 ns | grt-lanes4-final |
-| Clock insertion and skew, clk, every corner and mode, macros' clock pins included | 3.0 ns, 0.6 ns | 1.728 to 2.221 ns, skew 0.493 ns (slow); 0.742 to 0.971 ns, 0.230 ns (fast) | `make clock-tree` on the sign-off extraction |
-| Clock trunk, root and top two levels | twice minimum width, Metal4 and Metal5 | 0.40 um (twice 0.20 um) on every trunk net | `make clock-trunk` |
-| Throughput: interval x lanes | 64 or less | 16 x 4 = 64 | bench `test=workload` |
-| Latency less 64 / lanes | 32 or less | 44 - 16 = 28 | bench `test=latency` |
-| Pair lanes | 4 to 16 | 4 | Specification, section Size and lane count |
-| Cells at synthesis | about 31,000 (corrected estimate 46,000) | 46,234, 0.779 mm2 | whole sign-off (size) |
-| Utilization on the routed layout | 52% | 51.6% | `make routed-floorplan` |
-| Outline | 1.4:1, fixed at RTL freeze | 2,566.2 x 1,833 um, 1.400 | run record Outline at RTL freeze |
-| Global route overflow in the bank strips (design review R3) | none | none in the final global route | freeze-2566-gap225 |
-| Router violations, antennas, LVS | none | 0, 0, LVS passed | whole sign-off |
-| DRC, main deck (front end, back end, wells) | no marker | 0 markers | whole sign-off |
-| DRC, the kit's extra rules | no marker | 0 markers in all six extra decks, latch-up rules included | whole sign-off (run record Fill cells and the latch-up rules) |
-| Peak workload power (typical corner, steady window) | | 61.36 mW | whole sign-off |
-| Static IR drop at the peak workload's power | 1.6% | 0.54% VDD, 0.52% VSS | whole sign-off |
-| Supply EM at peak power | 35% of the DC limit | 33.6% VDD (Metal1 rail), 21.8% VSS; vias 12.6% and 10.8% | `make supply-em` |
-| BIST power against the peak workload (R10) | below | 53.57 mW against 61.36 mW | `make bist-power` |
-| Nothing on TopMetal2 | no shape | 0 shapes | `make routed-floorplan` |
-| Spacing of top-metal lines wider than 5 um, side by side over 50 um | 5 um on TopMetal2 (held on TopMetal1 too) | TopMetal2 has no line; 0 of 38 TopMetal1 lines closer | `make routed-floorplan` |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; gatesim passed; 99.4% and 94.5%; 28 of 30 and 18 of 20 | whole sign-off (run record BIST mutants and a stuck memory cell), and CI |
-| Equivalence, structure, crossings | proved, clean | all passed | whole sign-off |
-| Routed netlist against the RTL, own proof | equivalent | equivalent, 4,574 of 4,574 compare points | `make equiv-final` |
-| Hand-off Liberty against flat timing, every port, each corner | no more than 0.02 ns optimistic | within 0.006 ns at every corner | `make views-timing` (run record Hand-off Liberty against flat timing) |
-| Scan shift through every chain, BIST replay in SVF, no unknown after reset | pass on the final netlist | 8 of 8 chains; every macro passes; 14 of 14 | `make final-netsim` |
-| Each own check above on a broken copy of its input | fails on that fault | 9 of 9 fail as they must | `make bad-inputs` (run record Own checks on broken inputs) |
+| Setup, func and bist, slow corner, 5% OCV, extracted | not negative at 7.5 ns | +0.604 ns | sign-off |
+| Setup, shift (40 ns), slow corner | not negative | +5.441 ns | sign-off |
+| Hold, every mode | not negative | +0.057 ns (fast), +0.077 ns (slow) | sign-off |
+| `tdo` after the falling edge of `tck` (design review R4) | 50 ns | 48.92 ns left to the outside | sign-off |
+| Clock insertion and skew, `clk`, macros' clock pins included | 3.0 ns, 0.6 ns | 1.719 to 2.208 ns, 0.489 ns (slow); 0.739 to 0.953 ns, 0.214 ns (fast) | `make clock-tree` |
+| Clock trunk, root and top two levels | twice minimum width | 0.40 um (twice 0.20 um) on Metal4 and Metal5, every trunk net | `make clock-trunk` |
+| Throughput, interval x lanes | 64 cycles or less | 16 x 4 = 64 | bench `test=workload` |
+| Latency less 64 / lanes | 32 cycles or less | 44 - 16 = 28 | bench `test=latency` |
+| Pair lanes | 4 to 16 | 4 | specification, Size and lane count |
+| Cells at synthesis | about 31,000 (corrected estimate 46,000) | 46,234 | sign-off (size) |
+| Outline, utilization | 1.4:1 fixed at RTL freeze, 52% | 2,566.2 x 1,833 um (1.400), 51.8% | `make routed-floorplan` |
+| Global route overflow in the bank strips (R3) | none | none | flow, final global route |
+| DRC with the kit's extra rules, LVS, antennas, router | no marker, match, none | 0, passed, 0, 0 | sign-off |
+| Static IR drop at 1.25 times peak power | 2% | 0.661% VDD, 0.650% VSS | sign-off, `build/views/spc_ir.rpt` |
+| Supply EM at peak power | 35% of the DC limit | 21.1% VDD, 20.0% VSS (Metal1 rails); vias 10.3%, 10.8% | `make supply-em`, `build/views/spc_em.rpt` |
+| Peak workload power (typical corner) | | 61.49 mW | sign-off (power) |
+| BIST power against the peak workload (R10) | below | 53.62 mW | `make bist-power` |
+| Nothing on TopMetal2; wide-line spacing | no shape; 5 um | 0 shapes; 0 of 38 TopMetal1 pairs too close | `make routed-floorplan` |
+| Bench, gate level, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; pass; 99.44% and 94.47%; 28 of 30 and 18 of 20 | sign-off |
+| Equivalence, crossings, structure | proved, clean | passed | sign-off |
+| Routed netlist against the RTL | equivalent | 4,574 of 4,574 compare points | `make equiv-final` |
+| Scan shift, unknowns after reset, BIST replay in SVF | pass on the final netlist | 8 of 8 chains, 14 of 14 outputs, every macro passes | `make final-netsim` |
+| Liberty models against flat timing, each corner | no more than 0.02 ns optimistic | within 0.005 ns at three operating points | `make views-timing` |
+| Own checks on broken inputs | each fails | 9 of 9 fail | `make bad-inputs` |
 
 ## Closed and open
 
-Closed: the specification, interface reference, physical plan and review
-table (R1 to R14, each with its test or run); the full RTL at four lanes,
-frozen at commit 276150b, with its bench, model, coverage and mutants;
-constraints by mode; synthesis; the floorplan, grid, pins, scan, clock
-tree, routing and GDS; the CI checks; the whole sign-off run of the frozen
-layout with the kit's extra DRC rules included, which gave SIGNOFF PASS,
-and the project's checks of `make signoff` on it (routed-netlist
-equivalence, clock tree, trunks, EM, BIST power, floorplan, netlist
-simulations), each of which also fails as it must on a broken copy of its
-input; the hand-off views, whose Liberty models agree with flat
-timing within 6 ps and whose abstract carries each pin's antenna areas.
-`signoff/pending` is empty, so the block is signed off at its targets.
+Closed: the specification, interface reference and physical plan; the
+review table, R1 to R16, each with its test or run; the RTL at four lanes,
+frozen at commit 276150b, with its bench, model, coverage and mutants, and
+proofs of the four mutants that the sign-off leaves (`make mutant-proofs`,
+run record Mutant proofs); constraints by mode; synthesis, floorplan, grid,
+scan, clock tree, routing and GDS; the whole sign-off and the release run;
+the project's own checks; and the hand-off set.
 
-The extra DRC rules had been listed as open. Their latch-up deck did not
-finish in 280 minutes while the rows were filled with the narrowest fill
-cells, and it takes 23 minutes with the widest first (run record Fill
-cells and the latch-up rules).
+Open: nothing. Known limits that are not misses, such as the sign-off's
+RTL comparison resting 382 compare points on random cycles and the density
+rules left to the chip's fill, are listed in the run record Release 1.0.
 
-Noticed and left as they are:
-- Four mutants survive (2 of 30 and 2 of 20, above the bars): `stage_gather`
-  and `bist_capture_q` without reset, the gather's extra bank reads and its
-  index counting while idle (the last with `scan_en` low). Proofs run
-  outside the repository and not kept showed each equivalent at its
-  module's outputs; the sign-off command's own proof did not decide them.
-  Two others, which turned BIST reads into write-throughs, are now caught
-  by a BIST run with a stuck cell in queue macro 1 (run record BIST
-  mutants and a stuck memory cell).
-- The sign-off command's RTL-to-netlist comparison rests 369 of its 31,007
-  compare points (the pair lanes' scores) on 20,000 random cycles instead
-  of a proof, as its report notes. The project's own equivalence check
-  proves the synthesized, global-route and routed netlists equal to the
-  RTL, all compare points included (`make equiv-final`, run record
-  Equivalence of the routed netlist).
-- The supply EM figure leaves 1.4 points to the limit, at the Metal1 rail
-  entering its stack to the VDD strap at x = 1,019 um.
-- The three SPEFs share the kit's one extraction model.
-- The kit's density rules are not run on the block, which has no metal or
-  Activ fill of its own. They are left to the chip's fill, as the
-  integration notes say, and the sign-off run notes their absence.
+## Building
 
-## Using the repository
+| Command | What it does |
+|---|---|
+| `make ci` | what `.ci/run` calls: lock, design, bench, coverage and mutants; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; netlist simulations (about 10 minutes at eight threads) |
+| `make signoff` | every level from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views and, last, each own check on a broken input, at `THREADS` threads (63 minutes at eight); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off set in `build/views/`: GDS, LEF abstract, netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for the func, shift and bist modes, the BIST vector file, and the IR and EM reports |
+| `make views-timing` | each Liberty model against flat timing at its corner |
+| `make mutant-proofs` | the proofs of the surviving mutants, outside CI |
+| `make readme-picture` | the picture above |
 
-The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. It runs `signoff run signoff/spc.toml --only
-lock,design,bench,coverage,mutants`, synthesis and its equivalence check,
-the layout flow through the clock tree and global route, the equivalence check of that netlist, `signoff
-run --early` on the placed DEF, the floorplan and scan check, and the
-netlist simulations (scan shift, unknowns after reset, BIST replay). It
-takes about eight minutes at eight threads. `make signoff` runs the whole
-sign-off (about 50 minutes at eight threads, most of it the kit's DRC
-decks), the equivalence check of the routed netlist, the project's own
-checks and the
-hand-off views (`make views`: GDS, netlist, SPEF and Liberty by corner, SDC
-by mode, LEF abstract, in `build/views/`, then `make views-timing`) and,
-last, `make bad-inputs`, which runs each own check on a broken input. Each
-stage reruns only when the content of its inputs changes.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-
-The project needs the sign-off command `signoff`, which judges every
-result; only SIGNOFF PASS is signed off. The team tools that synthesize,
-place and route, simulate and check equivalence, their versions and the
-step each runs are listed in `tools/README.rst`. The IHP SG13G2 kit is read
-from `$PDK_ROOT` and OpenROAD-flow-scripts from `$FLOW_HOME`.
+Each stage reruns only when the content of its inputs changes. The project
+needs the sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`,
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the team tools that
+`tools/README.rst` lists with their versions and steps. Only SIGNOFF PASS
+is signed off.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level bench, reference model, TAP and ring drivers |
-| `tests/` | the BIST sequence in SVF and the netlist simulations |
+| `tests/` | the BIST sequence in SVF, netlist simulations, mutant proofs |
 | `constraints/` | SDC by mode |
-| `flow/`, `scripts/` | layout settings and hooks, floorplan check, picture |
+| `flow/`, `scripts/` | layout settings and hooks, own checks, views, picture |
 | `tools/` | scripts that name the team tools |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, physical plan, review, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table, sign-off figures and run records |
