@@ -15,6 +15,22 @@ commit 276150b, and its own proof decided none of them within its time:
 boundary, and ``make mutant-proofs-bad`` shows that every proof fails on a
 planted fault. Neither target is part of ``make ci`` or ``make signoff``.
 
+A better test was tried first for the two lost resets. The bench already
+compares every output with the model from the first edge after each reset,
+and the runs reach both registers in the state that a lost reset would
+keep: ``test=bist`` holds ``rst_n`` low for the minimum 4 cycles in the
+middle of a BIST run on bank u3 while ``bist_capture_q`` is 1, then reads
+MBIST_STATUS and runs u3 again, and ``test=reset_core`` resets 21 times,
+some with ``stage_gather`` at 1. Copies of the RTL without each reset, as a
+plain flip-flop and as one that keeps its value through reset, passed all
+12 runs from zero and from random starts. ``stage_gather`` is read only
+with ``stage_valid``, which is reset, and every pop writes both.
+``bist_capture_q`` takes ``bist_check_q``, which is reset, and the core
+reset leaves through a two-stage synchronizer, so the register sees at
+least two edges in reset. No port can show either, which the proofs below
+confirm. The gather's two survivors change only bank reads and addresses
+that no output uses, which no port can show either.
+
 Method
 ------
 
