@@ -47,7 +47,8 @@ Figures
      - +0.604 ns (``beat_distance[16]`` of the gather to a conversion
        lane's product)
    * - Worst setup slack, shift, slow corner
-     - +5.441 ns
+     - +5.441 ns; recovery from ``rst_n`` +0.735 ns (was +1.975 ns on the
+       layout of commit 7ef7580)
    * - Worst hold slack, fast and slow corner
      - +0.057 ns and +0.077 ns, both into SRAM data pins
    * - ``tdo`` against the next rising edge of ``tck``, slow corner

@@ -23,7 +23,7 @@ off at its targets.
 | Target | Specification | Figure | Run |
 |---|---|---|---|
 | Setup, func and bist, slow corner, 5% OCV, extracted | not negative at 7.5 ns | +0.604 ns | sign-off |
-| Setup, shift (40 ns), slow corner | not negative | +5.441 ns | sign-off |
+| Setup and recovery, shift (40 ns), slow corner | not negative | +5.441 ns, recovery from `rst_n` +0.735 ns | sign-off |
 | Hold, every mode | not negative | +0.057 ns (fast), +0.077 ns (slow) | sign-off |
 | `tdo` after the falling edge of `tck` (design review R4) | 50 ns | 48.92 ns left to the outside | sign-off |
 | Clock insertion and skew, `clk`, macros' clock pins included | 3.0 ns, 0.6 ns | 1.719 to 2.208 ns, 0.489 ns (slow); 0.739 to 0.953 ns, 0.214 ns (fast) | `make clock-tree` |
