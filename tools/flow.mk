@@ -19,6 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
 	CTS_ARGS='$(CTS_ARGS)' \
 	CLOCK_TREE_TOOL_TCL=$(CURDIR)/tools/flow_cts.tcl \
+	RESET_TREE_TOOL_TCL=$(CURDIR)/tools/flow_reset.tcl \
 	$(addprefix -o ,$(FLOW_SYNTH))
 
 # The tree builder trades skew for data slack unless -max_skew bounds it, and CTS_ARGS takes
