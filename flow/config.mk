@@ -55,9 +55,20 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
 # setup repair after detailed placement keeps 0.1 ns for the tree and the routes
 export PLACE_SETUP_MARGIN            = 0.1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/reset_tree.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export SCAN_CLK_CHAINS = 7
 export SCAN_RING_CHAIN = 7
+
+# reset trees: the resets behind these ports, in groups of the library's fanout limit, each
+# driven by the weakest buffer whose reach in um covers the group, with Metal4 and Metal5
+# from the given level on, and groups of reset pins of at most the given span in um
+export RESET_TREE_PORTS        = rst_n trst_n
+export RESET_TREE_FANOUT       = 8
+export RESET_TREE_CELLS        = sg13g2_buf_4:150 sg13g2_buf_8:400 sg13g2_buf_16
+export RESET_TREE_UPPER_LEVEL  = 1
+export RESET_TREE_LEAF_SPAN    = 200
+export RESET_TREE_REMOVE_CELLS = sg13g2_buf_*
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8
