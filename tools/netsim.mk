@@ -10,9 +10,9 @@ NETSIM = NETSIM_THREADS=$(NETSIM_THREADS) tools/netsim_run.sh
 NETSIM_INPUTS := $(NETSIM_NETLIST) design.json tools/netsim.mk tools/netsim_run.sh \
 	tb/spc_jtag_driver.sv tb/spc_ring_driver.sv
 
-.PHONY: scan-shift xcheck svf-replay netsim
+.PHONY: scan-shift xcheck svf-replay svf-chain svf-chain-rtl netsim
 
-netsim: scan-shift xcheck svf-replay
+netsim: scan-shift xcheck svf-replay svf-chain svf-chain-rtl
 
 scan-shift: $(STAMPS)/scan-shift
 
@@ -32,3 +32,20 @@ $(STAMPS)/svf-replay: $(NETSIM_AFTER) FORCE
 	$(call stage,$(NETSIM) svf-replay $(NETSIM_NETLIST) $(NETSIM_DIR)/svf_replay, \
 	  $(NETSIM_INPUTS) tests/netlist/svf_replay_tb.sv tests/netlist/stuck_sram.sh tests/cases/mbist.svf, \
 	  $(NETSIM_DIR)/svf_replay/result.txt)
+
+# the BIST sequence through three blocks in one chain
+SVF_CHAIN_INPUTS := tb/spc_jtag_driver.sv tb/spc_ring_driver.sv tests/netlist/svf_replay_tb.sv \
+	tests/netlist/stuck_sram.sh tests/cases/mbist_chain3.svf design.json tools/netsim.mk tools/netsim_run.sh
+
+svf-chain: $(STAMPS)/svf-chain
+
+$(STAMPS)/svf-chain: $(NETSIM_AFTER) FORCE
+	$(call stage,$(NETSIM) svf-chain $(NETSIM_NETLIST) $(NETSIM_DIR)/svf_chain, \
+	  $(NETSIM_NETLIST) $(SVF_CHAIN_INPUTS),$(NETSIM_DIR)/svf_chain/result.txt)
+
+# the same replay on the rtl, which needs no layout
+svf-chain-rtl: $(STAMPS)/svf-chain-rtl
+
+$(STAMPS)/svf-chain-rtl: FORCE
+	$(call stage,$(NETSIM) svf-chain rtl $(NETSIM_DIR)/svf_chain_rtl, \
+	  $(RTL) $(SVF_CHAIN_INPUTS),$(NETSIM_DIR)/svf_chain_rtl/result.txt)
