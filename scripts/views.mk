@@ -4,7 +4,7 @@ VIEWS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x
 VIEWS_CORNER_NAMES = $(foreach corner,$(CLOCK_CORNERS),$(word 1,$(subst :, ,$(corner))))
 VIEWS_CELL_CORNERS = $(foreach corner,$(CLOCK_CORNERS),$(word 2,$(subst :, ,$(corner))))
 VIEWS_MODE_NAMES = $(foreach mode,$(CLOCK_MODES),$(word 1,$(subst :, ,$(mode))))
-VIEWS_FILES = $(VIEWS)/spc.gds $(VIEWS)/spc.v $(VIEWS)/spc.lef $(VIEWS)/spc_mbist.svf $(VIEWS)/spc_ir.rpt $(VIEWS)/spc_em.rpt \
+VIEWS_FILES = $(VIEWS)/spc.gds $(VIEWS)/spc.v $(VIEWS)/spc.lef $(VIEWS)/spc_mbist.svf $(VIEWS)/spc_mbist_chain3.svf $(VIEWS)/spc_ir.rpt $(VIEWS)/spc_em.rpt \
 	$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS)/spc_$(name).spef $(VIEWS)/spc_$(name).lib) \
 	$(foreach name,$(VIEWS_MODE_NAMES),$(VIEWS)/spc_$(name).sdc)
 
@@ -58,6 +58,7 @@ views_run = rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs \
 	&& python3 scripts/handoff_reports.py --run $(SIGNOFF_FULL) --layout $(FINAL_DEF) --em-table $(OWN)/supply_em.tsv \
 	  --limits signoff/spc.limits.toml --em-limit-pct 35 --ir-out $(VIEWS)/spc_ir.rpt --em-out $(VIEWS)/spc_em.rpt \
 	&& cp $(FINAL_GDS) $(VIEWS)/spc.gds && cp tests/cases/mbist.svf $(VIEWS)/spc_mbist.svf \
+	&& cp tests/cases/mbist_chain3.svf $(VIEWS)/spc_mbist_chain3.svf \
 	$(foreach corner,$(CLOCK_CORNERS),&& $(call views_spef,$(subst :, ,$(corner)))) \
 	&& $(call views_batch,views_model,$(VIEWS_MODELS)) \
 	&& grep -h '^spef\|^loads' $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS)/logs/$(name).log) \
@@ -72,7 +73,7 @@ views_run = rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs \
 views: $(STAMPS)/views
 
 $(STAMPS)/views: final-layout $(STAMPS)/signoff-full $(STAMPS)/supply-em FORCE
-	$(call stage,$(views_run),$(FINAL_DEF) $(FINAL_GDS) $(SDC) $(VIEWS_SIGNOFF) $(OWN)/supply_em.tsv tests/cases/mbist.svf \
+	$(call stage,$(views_run),$(FINAL_DEF) $(FINAL_GDS) $(SDC) $(VIEWS_SIGNOFF) $(OWN)/supply_em.tsv tests/cases/mbist.svf tests/cases/mbist_chain3.svf \
 	  signoff/spc.limits.toml scripts/views.tcl scripts/views.mk scripts/handoff_reports.py scripts/model_tables.py,$(VIEWS_FILES))
 
 # each corner's Liberty model against flat timing of the routed block, on the corner's SPEF, at a
