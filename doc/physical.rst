@@ -117,6 +117,49 @@ location: the ``clk`` registers in seven vertical slices, snaked north to
 south, and the ``ring_clk`` registers in chain 7. No chain ends on a
 synchronizer's first stage, and ``scan_en`` gets a buffer tree.
 
+Reset distribution
+------------------
+
+Each reset port passes a two-stage synchronizer and a test-mode mux, which
+stand at the south edge near the middle, about 350 um west of the reset
+pins. The core reset ``rst_n`` reaches 8,225 reset pins, every register of
+the core, and ``trst_n`` the 134 of the TAP. ``ring_rst_n`` reaches only the
+ring's request and acknowledge registers (four pins beside its synchronizer),
+because the ring's shift register keeps its contents through reset, so it
+needs no tree.
+
+The library limits every net to 8 loads, so a tree of 8,225 loads has at
+least five buffer levels (8 to the fourth power is 4,096) and the TAP's tree
+three. After global placement, ``flow/reset_tree.tcl`` removes the buffers
+that the placer's timing-driven passes put behind each mux and builds the
+tree by location. The reset pins are cut into groups of at most 8, each cut
+across the longer side of the group's box, and a group that reaches over a
+macro or spans more than 200 um is halved again. Each group's buffer stands
+at the group's centre, or on the nearest member where the centre lies on a
+macro. The buffers are then grouped the same way, level by level, and the
+last buffer stands beside the mux. The core tree has 1,122 leaves and 141,
+18, 3 and 1 buffers on the levels above them, and the TAP's tree 17, 3
+and 1.
+
+A buffer is the weakest that covers the half perimeter of its group: an
+sg13g2_buf_4 up to 150 um, an sg13g2_buf_8 up to 400 um, and an
+sg13g2_buf_16 beyond. Eight reset pins take 38 fF and the lower layers about
+0.18 fF per um, so a group of 150 um loads an sg13g2_buf_4 with about 65 fF
+and one of 400 um an sg13g2_buf_8 with about 110 fF. The nets between
+buffers are kept to Metal4 and Metal5 with twice the least width there and
+twice the least spacing on Metal2 to Metal5 (rule ``reset_tree``), against
+what switching neighbours couple onto them. Metal5 has 0.68 ohm and
+0.086 fF per um, so the 1,000 um branches of the upper levels add about
+0.1 ns of wire delay each. The buffers and their nets are dont_touch from
+then on, so the repairs keep the tree as built.
+
+The farthest reset pin lies 2,822 um from the mux (Manhattan). With five
+buffers at 0.25 to 0.5 ns each at the slow corner, the tree takes 1.5 to
+2 ns from the mux to a pin. Recovery from the synchronizer is then due
+within 7.5 ns less the clock-to-output and the mux, and the shift mode's path
+from the ``rst_n`` pin has 7.5 ns in all, so either keeps more than 4 ns.
+The run record Reset distribution gives the measured figures.
+
 Timing margins
 --------------
 
@@ -142,7 +185,8 @@ Timing margins
 
 The placed design met these with a worst setup slack of +0.39 ns (run
 grt-lanes4-final), the reset recovery paths from ``rst_n`` being the worst,
-then the SRAM read captures at +0.89 ns.
+then the SRAM read captures at +0.89 ns. That was before the reset trees
+were planned.
 
 Clock
 -----

@@ -29,3 +29,11 @@ em-pad-channels,2026-12-25,"7ef7580, 72 of those in the bank channels padded 8 s
 em-pad-shared-rail,2026-12-25,b95dfcd,route,0.604,0.00,0.057,0,0,,,"sign-off power, IR and slack only: 164 strong tree buffers sharing a VDD rail within 30 um padded 8 sites; VDD 21.1%, VSS 20.0%; IR 0.53%; kept"
 release-1.0,2026-12-26,f40ba2b,sign-off,0.604,0.00,0.057,0,0,1040100,51.8,"make signoff from a clean checkout, 63 minutes at 8 threads, kit's extra DRC rules included; SIGNOFF PASS, every own check passed, 9 of 9 failed on their broken inputs; runs/signoff.csv recorded"
 release-1.0-release-run,2026-12-26,f40ba2b,sign-off,0.604,0.00,0.057,0,0,1040100,51.8,"signoff run --release on the same checkout, 23 minutes at 6 threads; SIGNOFF PASS with nothing open (extra DRC rules left out by the release at this size)"
+reset-rt1,2026-12-26,"f40ba2b + planned reset trees, buffer by level, 4 threads",grt,,,,1,,,,"recovery +4.31 ns func, +4.13 ns shift at global route; leaf nets up to 630 um; router's crosstalk estimate flags 20 tree nets at placement"
+reset-rt2,2026-12-26,"rt1 with buffers sized by group span, 8 threads",grt,,,,1,,,,"crosstalk estimate flags 2 nets at global route, the root at 0.63 of the supply"
+reset-rt3,2026-12-26,"rt2 with twice width and spacing on the upper nets",grt,,,,2,,,,"root no longer flagged; leaf and level-1 nets that cross a bank row still flagged"
+reset-rt4,2026-12-26,"rt3 with groups on the two lowest levels split above 200 um",grt,,,,1,,,,"1,454 buffers; a level-1 net flagged at 0.71 at global route; not kept"
+reset-rt5,2026-12-26,"rt4 with leaf nets left to the repairs, level 1 and up spaced",route,0.321,0.00,0.045,1,0,,,"sign-off slack only: recovery +3.63 ns; a leaf net into both sides of a bank row routed round the row with ten repair buffers; not kept"
+reset-rt6,2026-12-26,"rt5 with leaf groups also split where their box crosses a macro",grt,,,,1,,,,"deepest pin 8 cells; 270 repair buffers on leaf nets; not kept"
+reset-rt7,2026-12-26,"rt6 with every tree net dont_touch",grt,,,,3,,,,"no crosstalk flag at global route; spaced level-1 nets add 2 tracks of overflow at the east gap; not kept"
+reset-rt8,2026-12-26,"rt7 with level-1 nets also on Metal4 and Metal5 (dd5e1a3)",route,0.400,0.00,0.054,1,0,,,"sign-off slack only: recovery +4.559 ns func, +4.458 ns shift; 1,287 tree cells, every reset pin 7 cells below the synchronizer; kept"
