@@ -58,6 +58,34 @@ $(STAMPS)/bench: $(STAMPS)/sram-model FORCE
 	$(call stage,signoff run signoff/spc.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) --out build/signoff_bench, \
 	  $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(RTL) $(BENCH),build/signoff_bench/report.json)
 
+# The bench at another lane count, on copies of the package, the design's file list and the
+# configuration. The goals are left out, because the copy has no layout to give the die area.
+# The bench must print the copy's lane count, else a copy missed its edit.
+BENCH_LANES ?= 8
+LANES_DIR := build/lanes$(BENCH_LANES)
+LANES_OUT := build/signoff_lanes$(BENCH_LANES)
+
+.PHONY: bench-lanes
+
+bench-lanes: $(STAMPS)/bench-lanes$(BENCH_LANES)
+
+$(STAMPS)/bench-lanes$(BENCH_LANES): $(STAMPS)/sram-model FORCE
+	$(call stage,mkdir -p $(LANES_DIR) \
+	  && sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(BENCH_LANES);/' rtl/spc_pkg.sv \
+	    > $(LANES_DIR)/spc_pkg.sv \
+	  && sed 's|"rtl/spc_pkg.sv"|"$(LANES_DIR)/spc_pkg.sv"|' design.json > $(LANES_DIR)/design.json \
+	  && sed 's|^design = "design.json"|design = "$(LANES_DIR)/design.json"|' signoff/spc.toml \
+	    > $(LANES_DIR)/spc.toml \
+	  && { grep -q 'localparam int LANES = $(BENCH_LANES);' $(LANES_DIR)/spc_pkg.sv \
+	    && grep -q '"$(LANES_DIR)/spc_pkg.sv"' $(LANES_DIR)/design.json \
+	    && grep -q '^design = "$(LANES_DIR)/design.json"' $(LANES_DIR)/spc.toml \
+	    || { echo "bench-lanes: a copy in $(LANES_DIR) did not take its edit"; false; }; } \
+	  && signoff run $(LANES_DIR)/spc.toml --only lock$(comma)design$(comma)bench -j $(THREADS) --out $(LANES_OUT) \
+	  && python3 -c 'import json; import sys; \
+	    lanes = json.load(open("$(LANES_OUT)/report.json"))["figures"].get("bench_lanes"); \
+	    sys.exit(0 if lanes == $(BENCH_LANES) else "bench-lanes: the bench printed lanes " + str(lanes))', \
+	  $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(RTL) $(BENCH),$(LANES_OUT)/report.json)
+
 # synthesis
 synth: $(STAMPS)/synth
 
@@ -99,7 +127,7 @@ $(STAMPS)/early: place $(STAMPS)/sram-model FORCE
 check-floorplan: place
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(PLACED_DEF)
 
-ci: bench equiv grt equiv-flow early check-floorplan netsim
+ci: bench bench-lanes equiv grt equiv-flow early check-floorplan netsim
 
 # sign-off: the routed layout to GDS, the whole sign-off run, the netlist simulations on the final
 # netlist, and the project's own checks of what the sign-off command does not measure. The steps
@@ -124,7 +152,7 @@ CLOCK_MODES := func:constraints/spc_func.sdc shift:constraints/spc_shift.sdc bis
 signoff:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-signoff-steps: final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing bad-inputs
+signoff-steps: bench-lanes final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan views views-timing bad-inputs
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -213,6 +241,7 @@ $(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
 
 clean:
 	rm -rf $(STAMPS) build/synth build/equiv build/signoff_bench build/signoff_early build/signoff_full build/owncheck build/netsim
+	rm -rf build/lanes* build/signoff_lanes*
 	$(MAKE) --no-print-directory flow-clean
 
 # netlist simulations: scan shift, unknowns after reset, BIST replay

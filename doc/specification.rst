@@ -406,6 +406,32 @@ cells where the slot state and region counts take about 6,400, and gave the
 conversion lanes 2,500 where four 17 x 16 multipliers take about 5,800. The
 corrected estimate is 46,000 cells and 0.78 mm2 of cells at synthesis.
 
+The lane count is the constant ``LANES`` of the package ``spc_pkg``. The
+parameter ``LANES`` of ``spc`` takes its default from it, and the testbench
+reads the same constant, so that its traffic and its bounds on the interval
+and the latency follow the design. The testbench is also run at 8 lanes,
+the plan's count, on a copy of the package with ``LANES`` = 8
+(``make bench-lanes``, or ``BENCH_LANES`` for another count). This run is a
+check of the testbench and of the RTL at 8 lanes in simulation, not a
+layout, and builds no netlist.
+
+.. list-table:: Testbench figures by lane count
+   :header-rows: 1
+   :widths: 12 26 20 30
+
+   * - ``LANES``
+     - Candidate interval (cycles)
+     - Latency (cycles)
+     - Run
+   * - 4
+     - 16
+     - 44
+     - sign-off bench (``make bench``)
+   * - 8
+     - 8
+     - 36
+     - ``make bench-lanes``
+
 Clocks, resets and crossings
 ----------------------------
 

@@ -1,5 +1,5 @@
 module spc #(
-  parameter int LANES = 4
+  parameter int LANES = spc_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -21,4 +21,7 @@ package spc_pkg;
   localparam int RING_BITS = 464;
   localparam int MACROS = 14;
 
+  // pair lanes, read by the testbench as well
+  localparam int LANES = 4;
+
 endpackage
