@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan found R11 to
-R16. Each row gives the failing case, its severity, the fix now in the
+R16, and a reading of release 1.0 and its whole sign-off run found R17 to
+R19. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``), and a run
 of several tests lists them in order (``test=reset_ring,reset_tap``).
@@ -162,3 +163,41 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - None. The candidate passes through the normal pipeline with no
        clusters, so its result cannot overtake an earlier one.
      - ``test=result_order``
+   * - R17
+     - The core reset reached its 8,225 reset pins through the placer's
+       slew repair, up to 35 buffers deep. Its delay followed the
+       placement: recovery slack fell from +1.98 to +0.74 ns between two
+       layouts that differed only in the padding of clock buffers, and any
+       later change near the chain could take the rest.
+     - medium
+     - A reset tree planned in the physical plan and built by
+       ``flow/reset_tree.tcl`` after global placement: groups of at most 8
+       by location, buffers sized by span, upper nets on Metal4 and Metal5,
+       kept dont_touch. Five levels below the mux, recovery slack above
+       +4.4 ns.
+     - Whole sign-off run, recovery in func and shift (run record Reset
+       distribution)
+   * - R18
+     - A candidate whose windows span two regions that each hold 32
+       clusters of its event is read for 32 cycles, whatever lies in
+       window. With two of them past the event check when the core sees
+       ``ring_update``, the ring stays busy longer than any case the bench
+       timed, and the bound of 40 ``ring_clk`` cycles rested on no
+       derivation.
+     - medium
+     - None to the design. The specification (section Shadow load wait)
+       derives the longest wait, 18 ``ring_clk`` cycles with one cluster per
+       layer in window and 21 with eight at four lanes, 19 and 22 with late
+       synchronizers.
+     - ``test=ring_wait`` (run record Ring wait at the longest gather)
+   * - R19
+     - The chip chains the three blocks' TAPs, and the integration notes gave
+       the BIST sequence's header and trailer form for that chain, but no
+       replay had played more than one TAP. A wrong offset length would
+       address the wrong instruction register in the chip's tests.
+     - medium
+     - ``tests/cases/mbist_chain3.svf`` in the notes' form, replayed on three
+       chained copies. A stuck cell in the middle copy's fourth bank fails on
+       that copy's fail bit alone.
+     - ``make svf-chain`` on the final netlist, ``make svf-chain-rtl`` (run
+       record BIST sequence through three TAPs)

@@ -524,11 +524,8 @@ Because the load waits only for the candidates already past the event check,
 an update completes within 40 ``ring_clk`` cycles of the ``ring_update`` edge
 when no BIST run is in progress. A ring master must therefore not shift or
 raise ``ring_update`` again before the 40th rising edge of ``ring_clk`` after
-the ``ring_update`` edge. The bench run ``test=ring_wait`` measures 11 to 14
-cycles with a full queue and a candidate of eight clusters per layer entering
-the gather as the request arrives. A gather through two full regions of
-clusters that are mostly out of window takes longer and is not timed by the
-bench.
+the ``ring_update`` edge. The longest wait is derived in Shadow load wait
+below.
 
 BIST start. An Update-DR of MBIST_CTRL with bit 15 set raises the request
 when the link is idle; otherwise the update is ignored and MBIST_CTRL keeps
@@ -544,6 +541,127 @@ raises the request. The TAP copies the holding register on the rising edge of
 its synchronized request. The TAP's copy is therefore never more than two
 transfers old, and a transfer takes at most 10 ``tck`` cycles at the
 functional clock periods.
+
+Shadow load wait
+~~~~~~~~~~~~~~~~
+
+The ring is busy until its acknowledge synchronizer shows the core's
+acknowledge low, and the core lowers the acknowledge on the edge that loads
+the shadow registers. The wait is therefore set by the candidates that the
+core must finish first and by the two synchronizers.
+
+Once the controller holds the window unit, at most two candidates that need
+bank reads are past the event check: one in the gather and one in the region
+select stage behind it. The third buffer of the height store belongs to the
+candidate ahead of them, which is scored while they are read. The gather
+reads every cluster that the event stored in the selected regions, one list
+index a cycle with up to two banks per layer, whether the cluster is in
+window or not. A window across two regions that each hold 32 clusters of the
+event therefore takes 32 read cycles, the most that a window allows.
+
+The wait is longest when two such candidates are in flight and the one
+ahead of them leaves the gather on the fourth rising edge of ``clk`` after
+the ``ring_update`` edge, the last edge on which the window unit takes a
+candidate. On that edge candidate A enters the gather and candidate B the
+region select stage. In the table, edge 1 is the first rising edge of
+``clk`` after the ``ring_update`` edge, and B keeps at most one cluster per
+layer.
+
+.. list-table:: Longest wait for a shadow load
+   :header-rows: 1
+   :widths: 60 10 12
+
+   * - Step
+     - Cycles
+     - Done by edge
+   * - Request synchronizer and request edge, acknowledge raised
+     - 3
+     - 3
+   * - Controller holds the window unit, A enters the gather and B the region
+       select stage
+     - 1
+     - 4
+   * - Reads of A, list indices 0 to 31
+     - 32
+     - 36
+   * - Reads of B
+     - 32
+     - 68
+   * - Macro access, capture beside the bank and transport of B's last read
+     - 2
+     - 70
+   * - Window compare
+     - 1
+     - 71
+   * - Conversion
+     - 2
+     - 73
+   * - Height store write
+     - 1
+     - 74
+   * - Pairs of B into the lanes, one lane cycle
+     - 1
+     - 75
+   * - Lane pipeline (mismatch, square, weight, acceptance)
+     - 3
+     - 78
+   * - Sort of the last cycle's scores
+     - 2
+     - 80
+   * - Merge and result register
+     - 1
+     - 81
+   * - Result valid for one cycle, the core empty after it
+     - 1
+     - 82
+   * - Controller sees the core empty
+     - 1
+     - 83
+   * - Shadow registers loaded, acknowledge low
+     - 1
+     - 84
+
+Edge 1 comes at most one ``clk`` cycle after the ``ring_update`` edge, so the
+acknowledge falls 622.5 to 630 ns after it. The 16th rising edge of
+``ring_clk`` (640 ns) takes the low acknowledge into the first synchronizer
+stage, the 17th edge frees the ring and the 18th is the first that shifts:
+the wait is 18 ``ring_clk`` cycles. A request synchronizer that resolves one
+cycle late moves the acknowledge to edge 85, still before the 16th
+``ring_clk`` edge. An acknowledge synchronizer that resolves late adds one
+``ring_clk`` cycle, so the wait is at most 19 cycles.
+
+If B keeps eight clusters per layer, its pairs take 64 / ``LANES`` lane
+cycles instead of one, 15 more ``clk`` cycles at four lanes and 7 at eight.
+In general, with G read cycles per candidate and S lane cycles for B, the
+acknowledge falls on edge 19 + 2G + S, and the bound of 40 ``ring_clk``
+cycles holds while 2G + S is at most 177, late synchronizers included. The
+gather could thus take up to 80 cycles a candidate.
+
+.. list-table:: Shadow load wait in ``ring_clk`` cycles
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Candidates A and B
+     - Acknowledge low, ``clk`` edge
+     - Wait
+     - With late synchronizers
+   * - Two full regions, at most one cluster per layer in window
+     - 84
+     - 18
+     - 19
+   * - Two full regions, eight per layer in window, ``LANES`` = 4
+     - 99
+     - 21
+     - 22
+   * - Two full regions, eight per layer in window, ``LANES`` = 8
+     - 91
+     - 19 or 20
+     - 21
+
+The bench run ``test=ring_wait`` fills the queue, sets up this case with one
+and with eight clusters per layer in window, moves the ``ring_update`` edge
+across 32 consecutive ``clk`` edges of the 32-cycle rhythm, and fails if the
+ring is busy for more than 40 ``ring_clk`` cycles.
 
 Resets
 ~~~~~~
