@@ -146,7 +146,8 @@ sg13g2_buf_4 up to 150 um, an sg13g2_buf_8 up to 400 um, and an
 sg13g2_buf_16 beyond. Eight reset pins take 38 fF and the lower layers about
 0.18 fF per um, so a group of 150 um loads an sg13g2_buf_4 with about 65 fF
 and one of 400 um an sg13g2_buf_8 with about 110 fF. The nets between
-buffers are kept to Metal4 and Metal5 with twice the least width there and
+buffers are kept to Metal4 and Metal5. From the second level up, where
+they run for hundreds of um, they also have twice the least width there and
 twice the least spacing on Metal2 to Metal5 (rule ``reset_tree``), against
 what switching neighbours couple onto them. Metal5 has 0.68 ohm and
 0.086 fF per um, so the 1,000 um branches of the upper levels add about

@@ -61,12 +61,14 @@ export SCAN_CLK_CHAINS = 7
 export SCAN_RING_CHAIN = 7
 
 # reset trees: the resets behind these ports, in groups of the library's fanout limit, each
-# driven by the weakest buffer whose reach in um covers the group, with Metal4 and Metal5
-# from the given level on, and groups of reset pins of at most the given span in um
+# driven by the weakest buffer whose reach in um covers the group, with Metal4 and Metal5 from
+# the upper level on, the rule reset_tree from the rule level on, and groups of reset pins of
+# at most the given span in um
 export RESET_TREE_PORTS        = rst_n trst_n
 export RESET_TREE_FANOUT       = 8
 export RESET_TREE_CELLS        = sg13g2_buf_4:150 sg13g2_buf_8:400 sg13g2_buf_16
 export RESET_TREE_UPPER_LEVEL  = 1
+export RESET_TREE_RULE_LEVEL   = 2
 export RESET_TREE_LEAF_SPAN    = 200
 export RESET_TREE_REMOVE_CELLS = sg13g2_buf_*
 

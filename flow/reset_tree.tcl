@@ -151,7 +151,7 @@ proc driver_master {points location} {
 }
 
 set ::reset_tree_upper_nets {}
-set ::reset_tree_inner_nets {}
+set ::reset_tree_ruled_nets {}
 set ::reset_tree_cells {}
 foreach port $::env(RESET_TREE_PORTS) {
   set mux [reset_mux $port]
@@ -214,8 +214,8 @@ foreach port $::env(RESET_TREE_PORTS) {
       if {$level >= $::env(RESET_TREE_UPPER_LEVEL)} {
         lappend ::reset_tree_upper_nets [output_net $inst]
       }
-      if {$level > 0} {
-        lappend ::reset_tree_inner_nets [output_net $inst]
+      if {$level >= $::env(RESET_TREE_RULE_LEVEL)} {
+        lappend ::reset_tree_ruled_nets [output_net $inst]
       }
       lappend ::reset_tree_cells $inst
       lappend next [concat $location [list [$inst findITerm A]]]
@@ -228,11 +228,12 @@ foreach port $::env(RESET_TREE_PORTS) {
   puts "reset tree $port: [llength $loads] loads, [llength $removed] placer buffers removed, $level levels below [$mux getName]"
 }
 
-# Nets between tree buffers get twice the least spacing, and on Metal4 and Metal5 twice the
-# width, as the clock trunk does, against what switching neighbours couple onto them.
+# The long nets of the upper levels get twice the least spacing, and on Metal4 and Metal5 twice
+# the width, as the clock trunk does, against what switching neighbours couple onto them. The
+# rule on the level-1 nets too left a track of global-route overflow in a bank strip.
 create_ndr -name reset_tree -width {Metal4 0.4 Metal5 0.4} \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
-foreach net $::reset_tree_inner_nets {
+foreach net $::reset_tree_ruled_nets {
   assign_ndr -ndr reset_tree -net [$net getName]
 }
 

@@ -57,8 +57,8 @@ than 200 um is halved. Each buffer is sized by the span of its group. The
 nets above the leaves are kept to Metal4 and Metal5 with twice the least
 width and spacing. The tree is then dont_touch.
 
-Four trials (rt4 to rt8, at eight threads from the release's global
-placement) led to that form:
+Trials rt1 to rt10, from the release's global placement and at eight
+threads but for rt1, led to that form:
 
 - Leaf groups cut only by count reached 630 um. A leaf net into pins on both
   sides of a bank row was routed round the row, and when the leaf nets were
@@ -71,7 +71,15 @@ placement) led to that form:
   names once routes exist.
 - With the spacing rule on the level-1 nets but no layer range, global
   route overflowed by 3 tracks at the east gap's corners. Keeping those nets
-  to Metal4 and Metal5 brought it back to the 1 track of release 1.0.
+  to Metal4 and Metal5 (rt8) brought it down to 1 track, in the v strip of
+  region 3 at (1,022, 1,066) um, where release 1.0 had none. A first whole
+  sign-off of that layout passed, but review case R3 asks for no overflow
+  in the bank strips.
+- With the rule kept to the nets from level 2 up (rt9), the last global
+  route has no overflow, as without a planned tree (rt0). The level-1 nets
+  stay on Metal4 and Metal5 at the least width. Setup fell by 0.03 ns
+  against rt8, and the crosstalk estimate flags no tree net at global
+  route.
 
 Results
 -------

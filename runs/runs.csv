@@ -37,3 +37,6 @@ reset-rt5,2026-12-26,"rt4 with leaf nets left to the repairs, level 1 and up spa
 reset-rt6,2026-12-26,"rt5 with leaf groups also split where their box crosses a macro",grt,,,,1,,,,"deepest pin 8 cells; 270 repair buffers on leaf nets; not kept"
 reset-rt7,2026-12-26,"rt6 with every tree net dont_touch",grt,,,,3,,,,"no crosstalk flag at global route; spaced level-1 nets add 2 tracks of overflow at the east gap; not kept"
 reset-rt8,2026-12-26,"rt7 with level-1 nets also on Metal4 and Metal5 (dd5e1a3)",route,0.400,0.00,0.054,1,0,,,"sign-off slack only: recovery +4.559 ns func, +4.458 ns shift; 1,287 tree cells, every reset pin 7 cells below the synchronizer; kept"
+reset-rt0,2026-12-26,"f40ba2b flow without the reset tree, for comparison",grt,,,,0,,,,"the placer's reset buffers as in release 1.0; last global route without overflow"
+reset-rt9,2026-12-26,"rt8 with the spacing rule from level 2 up only",route,0.370,0.00,0.058,0,0,,,"sign-off slack only: recovery +4.556 ns func, +4.456 ns shift; last global route without overflow; kept for release 1.0.1"
+reset-rt10,2026-12-26,"rt8 without any spacing rule",grt,,,,0,,,,"last global route without overflow; upper nets without the rule; not kept"
