@@ -57,8 +57,17 @@ def extra_cells(text):
 
 
 def weak_clock_buffer(text):
-    # one of the three second-level buffers of clk becomes the weakest buffer
-    return replace_once(text, " - clkbuf_2_1_0_clk sg13g2_buf_16 ", " - clkbuf_2_1_0_clk sg13g2_buf_1 ", "DEF")
+    # the first buffer below the trunk's second level of clk becomes the weakest buffer
+    net = re.search(r"^    - clknet_1_0_0_clk ((?:\( \S+ \S+ \) )+)", text, re.M)
+    if not net:
+        raise Broken("no net clknet_1_0_0_clk")
+    loads = [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(1)) if pin == "A"]
+    if not loads:
+        raise Broken("clknet_1_0_0_clk drives no buffer")
+    cell = re.search(r"^    - " + re.escape(loads[0]) + r" (sg13g2_buf_\d+) ", text, re.M)
+    if not cell:
+        raise Broken(f"no buffer {loads[0]} in the components")
+    return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), "sg13g2_buf_1"), "DEF")
 
 
 def trunk_without_rule(text):
