@@ -57,16 +57,26 @@ def extra_cells(text):
 
 
 def weak_clock_buffer(text):
-    # the first buffer below the trunk's second level of clk becomes the weakest buffer
-    net = re.search(r"^    - clknet_1_0_0_clk ((?:\( \S+ \S+ \) )+)", text, re.M)
-    if not net:
-        raise Broken("no net clknet_1_0_0_clk")
-    loads = [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(1)) if pin == "A"]
-    if not loads:
+    # the strongest buffer below the end of the trunk of clk becomes the weakest buffer, which delays
+    # its part of the tree against the rest
+    def loads(net_pattern):
+        net = re.search(r"^    - " + net_pattern + r" ((?:\( \S+ \S+ \) )+)", text, re.M)
+        if not net:
+            raise Broken(f"no net {net_pattern}")
+        return [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(1)) if pin == "A"]
+
+    trunk_end = loads("clknet_1_0_0_clk")
+    if not trunk_end:
         raise Broken("clknet_1_0_0_clk drives no buffer")
-    cell = re.search(r"^    - " + re.escape(loads[0]) + r" (sg13g2_buf_\d+) ", text, re.M)
-    if not cell:
-        raise Broken(f"no buffer {loads[0]} in the components")
+    output = re.search(r"^    - (\S+) \( " + re.escape(trunk_end[0]) + r" X \)", text, re.M)
+    if not output:
+        raise Broken(f"{trunk_end[0]} drives no net")
+    driven = loads(re.escape(output.group(1)))
+    cells = [re.search(r"^    - " + re.escape(inst) + r" (sg13g2_buf_(\d+)) ", text, re.M) for inst in driven]
+    cells = [cell for cell in cells if cell]
+    if not cells:
+        raise Broken(f"no buffer below {trunk_end[0]}")
+    cell = max(cells, key=lambda match: int(match.group(2)))
     return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), "sg13g2_buf_1"), "DEF")
 
 
