@@ -40,10 +40,10 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - high
      - Banks unrotated in rows of three, each pin edge facing 80 um of its
        own logic or half of a 160 um shared channel.
-     - Global route with no overflow in the bank strips: the final global
-       route of release 1.0 and its incremental routes have none (run
-       records Global route of the bank strips, and Supply EM on the VDD
-       rail at the v channel).
+     - Global route with no overflow in the bank strips: the last global
+       route of releases 1.0 and 1.0.1 has none (run records Global route
+       of the bank strips, Supply EM on the VDD rail at the v channel, and
+       Reset distribution).
    * - R4
      - ``tdo`` changes on the falling edge of ``tck``. Timed against the
        rising edge, the 50 ns budget leaves a compliant TAP no time.
@@ -94,7 +94,8 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
        RTL freeze from the first full pass's routed cell area.
      - Utilization item of the floorplan check: 56.7% on the routed first
        full pass, from which the outline was derived at RTL freeze; 51.8%
-       on the routed layout of release 1.0.
+       on the routed layout of release 1.0 and 52.0% (51.98%) on that of
+       release 1.0.1.
    * - R10
      - A March test on both ports of all 14 macros at once draws more than
        the functional peak, and two ports of one array at once rely on
@@ -102,8 +103,8 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - medium
      - One port at a time, in groups of at most four macros.
      - Power of the BIST run's March window against the peak workload's
-       steady window (``make bist-power``): 53.62 mW against 61.49 mW
-       on release 1.0.
+       steady window (``make bist-power``): 54.82 mW against 62.83 mW
+       on release 1.0.1.
    * - R11
      - The loaders counted tag wraps on their own. When a core reset ends
        with the u stream at tag 255 and the v stream already at 0, one

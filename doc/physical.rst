@@ -44,6 +44,9 @@ Sizes
    * - Cells routed, release 1.0
      - 1.040 mm2, 51.8%
      - Run release-1.0
+   * - Cells routed, release 1.0.1, with the reset trees
+     - 1.049 mm2, 52.0%
+     - Run release-1.0.1
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
@@ -193,16 +196,19 @@ Clock
 -----
 
 ``clk`` enters on Metal2 at the south-west corner, 14.88 um from the west
-edge. Its root net climbs the clock corridor on Metal4 and turns east on
-Metal5 to the first buffer. The first two buffer levels hold one buffer
-each, and the second drives three buffers in the logic region below the bank
-rows, from which the tree fans out to the banks, the queue and the logic.
-The root net and the nets of the first two levels are the trunk. They carry
-the rule ``clock_trunk`` of twice the least width and spacing on Metal4 and
-Metal5 (0.40 um wide against the layers' 0.20 um, and 0.42 um apart) and are
-kept to those two layers. ``make clock-trunk`` found 535.7, 503.6 and
-1,069.4 um of wire on the three nets, every piece longer than 2 um on Metal4
-or Metal5 and 0.40 um wide, the shorter ones being pin access.
+edge. Its root net climbs the clock corridor on Metal4 to the first buffer,
+151 um up. The first two buffer levels hold one buffer each. The second
+stands in the logic region below the bank rows, at (1,299, 798) um, and
+drives two buffers, from which the tree fans out to the banks, the queue
+and the logic. The root net and the nets of the first two levels are the
+trunk. They carry the rule ``clock_trunk`` of twice the least width and
+spacing on Metal4 and Metal5 (0.40 um wide against the layers' 0.20 um, and
+0.42 um apart) and are kept to those two layers. On the layout of release
+1.0.1, ``make clock-trunk`` found 156.2, 1,001.8 and 938.3 um of wire on the
+three nets, every piece longer than 2 um on Metal4 or Metal5 and 0.40 um
+wide, the shorter ones being pin access. The tree builder places these
+buffers itself, so their places and the lengths follow the placement, which
+the reset trees of release 1.0.1 changed.
 
 Once the tree is built, every sg13g2_buf_8 or sg13g2_buf_16 tree buffer
 that has another one within 30 um on its VDD rail is padded by 8 sites
@@ -227,7 +233,7 @@ their own.
 Insertion delay and skew of ``clk`` are taken from the pin to every register
 and to the macros' clock pins, with the early and late derates of the
 constraints, by ``make clock-tree`` on the whole sign-off run's extraction
-of the layout of release 1.0 (commit f40ba2b). The func, shift and bist
+of the layout of release 1.0.1 (commit 3fe644e). The func, shift and bist
 modes give the same figures. The insertion delay is limited to 3.0 ns and the skew to
 0.6 ns.
 
@@ -239,11 +245,11 @@ modes give the same figures. The insertion delay is limited to 3.0 ns and the sk
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 1.719 to 2.208
-     - 0.489
+     - 1.839 to 2.289
+     - 0.450
    * - typical
-     - 1.101 to 1.409
-     - 0.308
+     - 1.173 to 1.475
+     - 0.302
    * - fast
-     - 0.739 to 0.953
+     - 0.793 to 1.007
      - 0.214

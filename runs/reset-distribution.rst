@@ -84,8 +84,8 @@ threads but for rt1, led to that form:
 Results
 -------
 
-Slow corner, the sign-off command's timing (``--only slack,electrical``) on
-trial rt8, and the whole sign-off run of release 1.0.
+Slow corner, the whole sign-off runs of release 1.0 and of release 1.0.1,
+whose layout is that of trial rt9, and of the layout of 7ef7580.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ trial rt8, and the whole sign-off run of release 1.0.
    * - Figure
      - 7ef7580
      - Release 1.0
-     - Trial rt8
+     - Release 1.0.1
    * - Core tree cells below the synchronizer
      - 1,609
      - 1,931
@@ -106,11 +106,11 @@ trial rt8, and the whole sign-off run of release 1.0.
    * - Mux to worst pin (ns)
      - 4.48
      - 5.57
-     - 1.74
+     - 1.75
    * - Recovery slack, func (ns)
      - +1.860
      - +0.765
-     - +4.559
+     - +4.556
    * - ``rst_n`` pin to worst pin, shift (ns)
      - 5.21
      - 6.53
@@ -118,24 +118,33 @@ trial rt8, and the whole sign-off run of release 1.0.
    * - Recovery slack, shift (ns)
      - +1.975
      - +0.735
-     - +4.458
+     - +4.456
    * - Worst setup slack (ns)
      - +0.606
      - +0.604
-     - +0.400
+     - +0.370
    * - Worst hold slack (ns)
      - +0.057
      - +0.057
-     - +0.054
+     - +0.058
+   * - Worst supply EM, wire, VDD and VSS
+     - 
+     - 21.1%, 20.0%
+     - 19.6%, 19.4%
+   * - Last global route overflow
+     - 
+     - none
+     - none
 
 The seven cells of the new tree are the repair's buffer after the
-synchronizer, the mux and five tree levels. The worst setup path moved from
-the gather's distance to the conversion lane (+0.604 ns in release 1.0,
-+0.321 ns in trial rt5) to a bank's read register into the gather's keep
-logic (+0.400 ns), where an sg13g2_buf_1 from the repair drives 213 fF. That
-path does not pass the reset tree. Setup is still met with margin, and it
-was not pursued further.
+synchronizer, the mux and five tree levels, and every one of the 8,225
+reset pins sits at that depth. The TAP's tree has 21 buffers in three
+levels. The worst setup path moved from the gather's distance to the
+conversion lane (+0.604 ns in release 1.0) to a bank's read register into
+the gather's keep logic (+0.370 ns), where an sg13g2_buf_1 from the repair
+drives about 210 fF. That path does not pass the reset tree. Setup is still
+met with margin, and it was not pursued further.
 
 Not checked: the router's crosstalk estimate is its own, and the sign-off
-command has no noise check. Release 1.0.1's figures, and the EM figures of
-the new layout, are in the run record Release 1.0.1.
+command has no noise check. The run record Release 1.0.1 gives the
+release's other figures.

@@ -40,3 +40,6 @@ reset-rt8,2026-12-26,"rt7 with level-1 nets also on Metal4 and Metal5 (dd5e1a3)"
 reset-rt0,2026-12-26,"f40ba2b flow without the reset tree, for comparison",grt,,,,0,,,,"the placer's reset buffers as in release 1.0; last global route without overflow"
 reset-rt9,2026-12-26,"rt8 with the spacing rule from level 2 up only",route,0.370,0.00,0.058,0,0,,,"sign-off slack only: recovery +4.556 ns func, +4.456 ns shift; last global route without overflow; kept for release 1.0.1"
 reset-rt10,2026-12-26,"rt8 without any spacing rule",grt,,,,0,,,,"last global route without overflow; upper nets without the rule; not kept"
+release-1.0.1-rt8-layout,2026-12-26,34e6e7a,sign-off,0.400,0.00,0.054,1,0,1042790,51.9,"make signoff from a clean checkout, 61 minutes at 8 threads: SIGNOFF PASS, but 1 track of global-route overflow in the v strip of region 3 (R3) and the clock-tree check's broken input no longer applied; a release run failed only its record; superseded"
+release-1.0.1,2026-12-26,"0736c15, and 3fe644e for the bad-inputs step",sign-off,0.370,0.00,0.058,0,0,1048573,52.0,"make signoff from a clean checkout, 62 minutes at 8 threads, kit's extra DRC rules included; SIGNOFF PASS, every own check passed, 9 of 9 failed on their broken inputs after 3fe644e; runs/signoff.csv recorded"
+release-1.0.1-release-run,2026-12-26,3fe644e,sign-off,0.370,0.00,0.058,0,0,1048573,52.0,"signoff run --release on the same checkout, 20 minutes at 6 threads; SIGNOFF PASS with nothing open (extra DRC rules left out by the release at this size)"
