@@ -46,18 +46,22 @@ module spc_gather (
   logic [5:0]           index_next;
   logic [1:0]           read_first;
   logic [1:0]           read_second;
+  logic [1:0]           layer_full;
+  logic [1:0]           full_now;
   logic                 more;
   logic                 last;
   logic                 load;
 
   assign index_next = {1'b0, index} + 6'd1;
 
+  // A layer stops reading once it has kept eight clusters. The keep is known four cycles after
+  // the read, so up to four more beats of the layer are issued and their clusters go unused.
   always_comb begin
     more = 1'b0;
     for (int l = 0; l < 2; l++) begin
-      read_first[l]  = active && ({1'b0, index} < count_first[l]);
-      read_second[l] = active && ({1'b0, index} < count_second[l]);
-      more = more || (index_next < count_first[l]) || (index_next < count_second[l]);
+      read_first[l]  = active && !layer_full[l] && ({1'b0, index} < count_first[l]);
+      read_second[l] = active && !layer_full[l] && ({1'b0, index} < count_second[l]);
+      more = more || (!layer_full[l] && !full_now[l] && ((index_next < count_first[l]) || (index_next < count_second[l])));
     end
   end
 
@@ -76,6 +80,16 @@ module spc_gather (
       active <= 1'b0;
     end else if (active) begin
       index <= index_next[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      layer_full <= '0;
+    end else if (load) begin
+      layer_full <= '0;
+    end else if (active) begin
+      layer_full <= layer_full | full_now;
     end
   end
 
@@ -278,6 +292,40 @@ module spc_gather (
         end
       end
       beat_ref      <= ref_next;
+    end
+  end
+
+  // clusters kept so far by the candidate at the beat register
+  logic [1:0][3:0] kept;
+  logic [1:0][3:0] kept_total;
+  logic            beat_current;
+
+  // the beat belongs to the candidate being read unless a last beat lies between them
+  assign beat_current = beat_valid && !beat_last
+                        && !(delay_valid[0] && delay_first.last)
+                        && !(delay_valid[1] && delay_second.last)
+                        && !(delay_valid[2] && delay_third.last);
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      kept_total[l] = kept[l] + {3'd0, beat_keep[l][0]} + {3'd0, beat_keep[l][1]};
+      full_now[l]   = beat_current && (kept_total[l] >= 4'd8);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept <= '0;
+    end else if (beat_valid) begin
+      for (int l = 0; l < 2; l++) begin
+        if (beat_last) begin
+          kept[l] <= '0;
+        end else if (kept_total[l] >= 4'd8) begin
+          kept[l] <= 4'd8;
+        end else begin
+          kept[l] <= kept_total[l];
+        end
+      end
     end
   end
 
