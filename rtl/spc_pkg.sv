@@ -1,3 +1,7 @@
+`ifndef SPC_LANES
+`define SPC_LANES 4
+`endif
+
 package spc_pkg;
 
   // ring map, most significant field first
@@ -21,7 +25,7 @@ package spc_pkg;
   localparam int RING_BITS = 464;
   localparam int MACROS = 14;
 
-  // pair lanes, read by the testbench as well
-  localparam int LANES = 4;
+  // pair lanes, read by the testbench as well; each level sets SPC_LANES when it builds
+  localparam int LANES = `SPC_LANES;
 
 endpackage
