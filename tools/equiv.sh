@@ -14,7 +14,7 @@ cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 macro=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # eqcheck refuses paths through links and inputs in its own folder
-work=$(realpath -m "build/equiv/$name")
+work=$(realpath -m "${EQUIV_DIR:-build/equiv}/$name")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -23,7 +23,11 @@ remove=()
 if [ "$scan" = 1 ]; then
   remove=(--remove-port scan_out)
 fi
-gatesyn ref --top spc --lib "$cells" --lib "$macro" --threads "$threads" "${remove[@]}" \
+defines=()
+for define in ${RTL_DEFINES:-}; do
+  defines+=(-D "$define")
+done
+gatesyn ref --top spc --lib "$cells" --lib "$macro" --threads "$threads" "${remove[@]}" "${defines[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" 2> "$work/ref.log"
 
 # an x of the rtl (a read past the end of an array, say) may take any value in the netlist

@@ -1,8 +1,9 @@
-# layout stages of OpenROAD-flow-scripts, run by the router
-FLOW_WORK    ?= build/flow
-FLOW_NETLIST ?= build/synth/spc.v
+# layout stages of OpenROAD-flow-scripts, run by the router, in the level's own build folder
+LEVEL        ?= spc
+FLOW_WORK    ?= build/$(LEVEL)/flow
+FLOW_NETLIST ?= build/$(LEVEL)/synth/spc.v
 FLOW_THREADS ?= 8
-FLOW_CONFIG  ?= flow/config.mk
+FLOW_CONFIG  ?= flow/$(LEVEL).mk
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spc/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/spc/base
 SDC_FILE     ?= constraints/spc.sdc
@@ -90,10 +91,12 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHECK_ROUTED ?= 0
 
 .PHONY: floorplan-check
 floorplan-check:
-	CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG=$(FLOW_CONFIG) CHECK_LEFS="$(FLOW_LEFS)" CHECK_PENDING=signoff/pending \
+	CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG="flow/config.mk $(FLOW_CONFIG)" CHECK_LEFS="$(FLOW_LEFS)" \
+	  CHECK_PENDING=signoff/pending CHECK_LEVEL=$(LEVEL) CHECK_ROUTED=$(CHECK_ROUTED) \
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/floorplan_check.tcl
 
 # picture of the placed design, about 800 pixels wide

@@ -33,6 +33,7 @@ out=$(realpath -ms "$out")
 chain_log=${NETSIM_CHAIN_LOG:+$(realpath -ms "$NETSIM_CHAIN_LOG")}
 chain_svf=${NETSIM_CHAIN_SVF:+$(realpath -ms "$NETSIM_CHAIN_SVF")}
 cd "$(dirname "$0")/.." || fail "no repository above $0"
+design_file=${NETSIM_DESIGN:-design.json}
 chain_svf=${chain_svf:-$PWD/tests/cases/mbist_chain3.svf}
 
 # tools, netlist and models
@@ -40,8 +41,8 @@ for tool in poppy python3 timeout sha256sum; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 if [ "$netlist" = rtl ]; then
-  design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the rtl files from design.json"
+  design=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_file"'"))["files"]))') \
+    || fail "cannot read the rtl files from $design_file"
   design=$(for file in $design; do echo "$PWD/$file"; done)
 else
   [ -s "$netlist" ] || fail "no netlist at '$netlist'"
@@ -52,8 +53,8 @@ fi
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 sram_core=$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') \
-  || fail "cannot read the macros from design.json"
+macros=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_file"'"))["macros"]))') \
+  || fail "cannot read the macros from $design_file"
 srams=""
 liberty="--liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 for macro in $macros; do
@@ -76,6 +77,7 @@ write_files() {
   {
     echo "-nospecify"
     echo "+define+FUNCTIONAL"
+    for define in ${RTL_DEFINES:-}; do echo "+define+$define"; done
     for file in $benches; do echo "$PWD/$file"; done
     for file in $design $cells $srams "$model"; do echo "$file"; done
   } > "$list"

@@ -32,6 +32,12 @@ set_reset_inputs {rst_n ring_rst_n trst_n}
 # units stay apart in the cell names, logic is still optimized across them
 set_keep_hierarchy -all -across
 
+# macros of the level, such as SPC_LANES=8
+foreach define [split [string trim [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}]]] {
+  if {$define ne ""} {
+    read_rtl -define $define
+  }
+}
 read_rtl -top spc $sources
 read_sdc -read_dir /opt/signoff constraints/spc.sdc
 
