@@ -73,7 +73,7 @@
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/spc.mk",
     "sdc": ["constraints/spc.sdc"]
   },
   "goal": null,

@@ -27,12 +27,9 @@ export QUEUE_PATTERN    = u_queue\.g_macro\\?\[(\d+)
 export TAP_NAME         = u_tap
 export SYNC_FIRST_STAGE = stage1
 
-# floorplan
-export DIE_AREA  = 0 0 2566.2 1833
-export CORE_AREA = 10.08 11.34 2556.0 1821.96
+# floorplan; the outline and the column gaps are the level's
 export BANK_CHANNEL_WIDTH = 160
 export BANK_SIDE_PASSAGE  = 30
-export BANK_WEST_GAP      = 225
 export BANK_LOGIC_DEPTH   = 40
 export CLOCK_CORRIDOR_WIDTH = 24
 # Bank pin edges sit 0.3 um inside a gcell of the router (7.2 um, 15 Metal2 tracks, from the

@@ -58,8 +58,22 @@ set passage [snap [expr {round($::env(BANK_SIDE_PASSAGE) * $dbu)}] 0 $site_width
 set west_gap [snap [expr {round($::env(BANK_WEST_GAP) * $dbu)}] 0 $site_width]
 set column_x [list \
   [expr {$core_x0 + $passage}] \
-  [snap [expr {$core_x0 + $passage + $macro_width + $west_gap}] $core_x0 $site_width] \
-  [snap [expr {$core_x1 - $passage - $macro_width}] $core_x0 $site_width]]
+  [snap [expr {$core_x0 + $passage + $macro_width + $west_gap}] $core_x0 $site_width]]
+
+# The east column either closes on the east passage, or, with an east gap given, keeps that
+# gap, and the width left over east of its passage becomes a strip of rows along the east edge,
+# joined to the logic south of the banks where the lanes and the rank network stand.
+if {[info exists ::env(BANK_EAST_GAP)]} {
+  set east_gap [snap [expr {round($::env(BANK_EAST_GAP) * $dbu)}] 0 $site_width]
+  lappend column_x [expr {[lindex $column_x 1] + $macro_width + $east_gap}]
+  set strip_west [expr {[lindex $column_x 2] + $macro_width + $passage}]
+  if {$strip_west > $core_x1} {
+    utl::error FLW 3 "the bank columns and their gaps are wider than the core"
+  }
+} else {
+  lappend column_x [snap [expr {$core_x1 - $passage - $macro_width}] $core_x0 $site_width]
+  set strip_west $core_x1
+}
 
 # four rows from the north edge: two facing rows a layer around a shared channel, with a
 # narrow keep-out between the backs of the u and v rows
@@ -131,7 +145,7 @@ set gaps [list \
   [list $core_x0 $west_edge] \
   [list [expr {[lindex $column_x 0] + $macro_width}] [lindex $column_x 1]] \
   [list [expr {[lindex $column_x 1] + $macro_width}] [lindex $column_x 2]] \
-  [list $east_edge $core_x1]]
+  [list $east_edge $strip_west]]
 foreach gap $gaps {
   set blockage [odb::dbBlockage_create $block [lindex $gap 0] $v_south [lindex $gap 1] $core_y1]
   $blockage setSoft
@@ -150,8 +164,14 @@ foreach row [$block getRows] {
   set x0 [expr {max([$box xMin], $west_edge)}]
   set sites [expr {(min([$box xMax], $east_edge) - $x0) / $site_width}]
   set y [$box yMin]
+  set x1 [$box xMax]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_width
+  if {$x1 > $strip_west} {
+    set strip_x0 [snap [expr {$strip_west + $site_width - 1}] [$box xMin] $site_width]
+    odb::dbRow_create $block ${name}_east $site $strip_x0 $y $orient HORIZONTAL \
+      [expr {($x1 - $strip_x0) / $site_width}] $site_width
+  }
 }
 
 # Each bank's own logic is fenced in front of its pin edge. The placer does not see that only the

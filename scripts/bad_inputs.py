@@ -56,6 +56,14 @@ def extra_cells(text):
     return replace_once(text, "END COMPONENTS\n", cells + "END COMPONENTS\n", "DEF")
 
 
+def smaller_cells(text):
+    # buffers and delay cells become the smallest buffer, which has the same pins
+    text, count = re.subn(r"(?m)^(    - \S+ )sg13g2_(?:buf_(?:2|4|8|16)|dlygate4sd[13]_1)\b", r"\1sg13g2_buf_1", text)
+    if count < 1000:
+        raise Broken(f"only {count} buffers and delay cells")
+    return text
+
+
 def weak_clock_buffer(text):
     # the strongest buffer below the end of the trunk of clk becomes the weakest buffer, which delays
     # its part of the tree against the rest
@@ -129,6 +137,7 @@ def main():
     parser.add_argument("--spef", required=True, help="the router's SPEF of that DEF")
     parser.add_argument("--netlist", required=True, help="routed netlist")
     parser.add_argument("--signoff", required=True, help="folder of the whole sign-off run")
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2, help="threads of each job")
@@ -146,9 +155,9 @@ def main():
         print("FAIL bad inputs: FLOW_LEFS or EM_LEFS is not set")
         return 1
 
-    def floorplan(name):
+    def floorplan(name, routed=0):
         return ["make", "--no-print-directory", "floorplan-check", f"CHECK_DEF={out / name}.def",
-                f"THREADS={threads}"]
+                f"THREADS={threads}", f"CHECK_ROUTED={routed}"]
 
     trunk_env = {"TRUNK_DEF": str(out / "trunk.def"), "TRUNK_LEFS": lefs, "TRUNK_PENDING": "signoff/pending"}
     tree_env = {"CLOCK_CORNERS": "slow:slow_1p08V_125C:slow_1p08V_125C",
@@ -157,7 +166,7 @@ def main():
     em = ["python3", "scripts/supply_em.py", "--def", str(signoff / "layout" / "final.def"),
           "--layout", args.layout, "--tech-lef", em_lefs[0], "--cell-lef", *em_lefs[1:],
           "--ir", str(out / "ir"), "--report", str(signoff / "report.json"), "--out", str(out / "em.tsv")]
-    bist = ["python3", "scripts/bist_power.py", "--config", "signoff/spc.toml",
+    bist = ["python3", "scripts/bist_power.py", "--config", args.config,
             "--peak-report", str(out / "peak.json"), "--out", str(out / "bist"), "--threads", threads]
     netsim = ["tools/netsim_run.sh"]
 
@@ -169,6 +178,8 @@ def main():
          floorplan("topmetal2"), {}, [r"^FAIL 2 shapes on TopMetal2$", r"^FAIL 1 pairs of 2 TopMetal2 lines"]),
         ("utilization", lambda: edit(args.layout, out / "utilization.def", extra_cells),
          floorplan("utilization"), {}, [r"^FAIL utilization 5[2-9]\.\d%"]),
+        ("utilization-low", lambda: edit(args.layout, out / "utilization_low.def", smaller_cells),
+         floorplan("utilization_low", 1), {}, [r"^FAIL utilization (50|4\d)\.\d% on the routed layout, at least 51%"]),
         ("clock-tree", lambda: edit(args.layout, out / "tree.def", weak_clock_buffer),
          ["scripts/clock_tree_run.sh", str(out / "tree.def"), str(out / "tree")], tree_env,
          [r"^FAIL slow func clk: .*limits 3\.0 and 0\.6 ns$"]),

@@ -61,14 +61,15 @@ for session in "${sessions[@]}"; do
   fi
 done
 awk 'FNR > 1 || NR == 1' "$out"/*-*.tsv > "$out/clock_tree.tsv" 2>/dev/null
-reason=$(sed -n 's/^clock-tree[[:space:]]\+//p' "${CLOCK_PENDING:-signoff/pending}" 2>/dev/null | head -n 1)
+key=${CLOCK_KEY:-clock-tree}
+reason=$(awk -v key="$key" '$1 == key { sub(/^[^[:space:]]+[[:space:]]+/, ""); print; exit }' "${CLOCK_PENDING:-signoff/pending}" 2>/dev/null)
 echo "clock tree: ${#sessions[@]} sessions, $failed failed, $broken did not finish"
 if [ "$broken" -gt 0 ]; then
   exit 1
 elif [ "$failed" -gt 0 ] && [ -n "$reason" ]; then
-  echo "OPEN clock-tree: $reason"
+  echo "OPEN $key: $reason"
 elif [ -n "$reason" ]; then
-  echo "FAIL clock-tree passes but is still listed as open"
+  echo "FAIL $key passes but is still listed as open"
   exit 1
 else
   [ "$failed" -eq 0 ]

@@ -168,10 +168,12 @@ foreach net $names {
 
 # an open item keeps a measured failure from failing the check
 set reason ""
+set trunk_key [expr {[info exists env(TRUNK_KEY)] ? $env(TRUNK_KEY) : "clock-trunk"}]
 if {[info exists env(TRUNK_PENDING)] && [file readable $env(TRUNK_PENDING)]} {
   set file [open $env(TRUNK_PENDING)]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^clock-trunk\s+(.+)$} $line -> reason]} {
+    if {[regexp {^(\S+)\s+(.+)$} $line -> key text] && $key eq $trunk_key} {
+      set reason $text
       break
     }
   }
@@ -179,9 +181,9 @@ if {[info exists env(TRUNK_PENDING)] && [file readable $env(TRUNK_PENDING)]} {
 }
 puts "clock trunk: [llength $trunk] nets, $failures failed"
 if {$failures > 0 && $reason ne ""} {
-  puts "OPEN clock-trunk: $reason"
+  puts "OPEN $trunk_key: $reason"
 } elseif {$reason ne ""} {
-  puts "FAIL clock-trunk passes but is still listed as open"
+  puts "FAIL $trunk_key passes but is still listed as open"
   exit 1
 } elseif {$failures > 0} {
   exit 1

@@ -15,6 +15,9 @@ if {[file exists $env(CHECK_PENDING)]} {
 
 # a listed item that fails stays open; a listed item that passes is a stale row
 proc check {ok message {key ""}} {
+  if {$key ne "" && [info exists ::env(CHECK_LEVEL)]} {
+    set key $::env(CHECK_LEVEL)/$key
+  }
   set listed [expr {$key ne "" && [dict exists $::pending $key]}]
   if {$ok && !$listed} {
     puts "PASS $message"
@@ -42,14 +45,17 @@ proc microns {value} {
 }
 
 # flow settings
+# the shared settings first, then the level's
 set settings [dict create]
-set config [open $env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $env(CHECK_CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 # layout
 foreach lef $env(CHECK_LEFS) {
@@ -291,6 +297,12 @@ check [expr {$utilization <= 52.0}] [format "utilization %.1f%% (cells %.3f mm2,
   $utilization [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$macro_area / $dbu / $dbu / 1e6}]] \
   floorplan-utilization
 
+# a routed layout also keeps at least 51%, so that the outline has no spare room
+if {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED)} {
+  check [expr {$utilization >= 51.0}] [format "utilization %.1f%% on the routed layout, at least 51%%" $utilization] \
+    floorplan-utilization-low
+}
+
 # bank rows: even regions face south in the north row, odd ones face north below them
 set rows [dict create]
 foreach bank $banks {
@@ -344,7 +356,17 @@ foreach key {{u 0} {u 1} {v 0} {v 1}} {
 set column_west [tcl::mathfunc::min {*}[lmap bank $banks {[[lindex $bank 2] getBBox] xMin}]]
 set column_east [tcl::mathfunc::max {*}[lmap bank $banks {[[lindex $bank 2] getBBox] xMax}]]
 set band_south [lindex [dict get $rows {v 1}] 0 2]
-foreach side {west east} from [list $core_x0 $column_east] to [list $column_west $core_x1] {
+# a level with an east gap set keeps a strip of rows east of its east passage
+set strip_west $core_x1
+if {[dict exists $settings BANK_EAST_GAP]} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $band_south && [$box xMin] >= $column_east} {
+      set strip_west [expr {min($strip_west, [$box xMin])}]
+    }
+  }
+}
+foreach side {west east} from [list $core_x0 $column_east] to [list $column_west $strip_west] {
   set width [microns [expr {$to - $from}]]
   set passage_rows 0
   foreach row [$block getRows] {

@@ -1,5 +1,5 @@
 # hand-off views
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 VIEWS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 VIEWS_CORNER_NAMES = $(foreach corner,$(CLOCK_CORNERS),$(word 1,$(subst :, ,$(corner))))
 VIEWS_CELL_CORNERS = $(foreach corner,$(CLOCK_CORNERS),$(word 2,$(subst :, ,$(corner))))

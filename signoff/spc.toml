@@ -2,9 +2,9 @@ include = "signoff/spc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/spc.v"
-def = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/spc/base/6_final.gds"
+synth = "build/spc/synth/spc.v"
+def = "build/spc/flow/results/ihp-sg13g2/spc/base/6_final.def"
+gds = "build/spc/flow/results/ihp-sg13g2/spc/base/6_final.gds"
 
 [[mode]]
 name = "func"

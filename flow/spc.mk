@@ -1,0 +1,6 @@
+# four pair lanes: the outline fixed at the freeze of release 1.0
+export DIE_AREA      = 0 0 2566.2 1833
+export CORE_AREA     = 10.08 11.34 2556.0 1821.96
+export BANK_WEST_GAP = 225
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
