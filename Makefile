@@ -81,6 +81,18 @@ $(STAMPS)/bench: $(SHARED_STAMPS)/sram-model FORCE
 	$(call stage,signoff run $(SIGNOFF_TOML) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff_bench,$(SIGNOFF_CONFIG) $(SRAM_MODEL) $(RTL) $(BENCH),$(BUILD)/signoff_bench/report.json)
 
+# the project's own bench of dense cluster windows (design review D1 and D2), at the level's lane
+# count; the package's default of 4 holds where the level sets none
+DENSE_LANES := $(or $(patsubst SPC_LANES=%,%,$(filter SPC_LANES=%,$(RTL_DEFINES))),4)
+
+.PHONY: dense-bench
+dense-bench: $(STAMPS)/dense-bench
+
+$(STAMPS)/dense-bench: FORCE
+	$(call stage,tests/bench/run.sh $(BUILD)/dense_bench $(DENSE_LANES), \
+	  $(DESIGN_FILE) $(RTL) $(wildcard tests/bench/*) tb/spc_model.sv tb/spc_jtag_driver.sv tb/spc_ring_driver.sv \
+	  tb/models/sg13g2_slgcp_1.sv,$(BUILD)/dense_bench/summary.txt)
+
 # synthesis
 synth: $(STAMPS)/synth
 
@@ -134,7 +146,7 @@ run_levels = mkdir -p $(foreach level,$(LEVELS),build/$(level)) && status=0; \
 ci: sram-model
 	@$(call run_levels,ci-level)
 
-ci-level: bench equiv grt equiv-flow early check-floorplan netsim
+ci-level: bench dense-bench equiv grt equiv-flow early check-floorplan netsim
 
 # sign-off: the routed layout to GDS, the whole sign-off run, the netlist simulations on the final
 # netlist, and the project's own checks of what the sign-off command does not measure. The steps
@@ -166,7 +178,7 @@ signoff-level:
 VIEW_STEPS_spc := views views-timing
 VIEW_STEPS_spc8 :=
 
-signoff-steps: final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
+signoff-steps: dense-bench final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
 	$(VIEW_STEPS_$(LEVEL)) bad-inputs
 
 final-layout: $(STAMPS)/layout

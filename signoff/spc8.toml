@@ -87,3 +87,9 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n", "trst_n"]
 modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through its own two-stage reset synchronizer"
+
+# latency and interval with dense cluster windows
+[[extra_bench]]
+top = "spc_dense_tb"
+files = ["tb/spc_model.sv", "tb/spc_jtag_driver.sv", "tb/spc_ring_driver.sv", "tests/bench/spc_dense_tb.sv"]
+plusargs = ["+test=dense_one", "+test=dense_two", "+test=dense_interval"]
