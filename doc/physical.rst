@@ -253,3 +253,74 @@ modes give the same figures. The insertion delay is limited to 3.0 ns and the sk
    * - fast
      - 0.793 to 1.007
      - 0.214
+
+Eight lanes
+-----------
+
+The level ``spc8`` is the same design at ``LANES`` = 8, with the floor of
+``spc`` on an outline of its own. Its flow settings are ``flow/spc8.mk``
+over the shared ``flow/config.mk``, and every script that builds the
+floorplan, the grid, the scan chains and the clock and reset trees is the
+one ``spc`` uses, finding its objects by query.
+
+The outline was derived from the first full pass at eight lanes, with scan,
+the clock tree and the reset trees in, routed on a provisional outline of
+2,695.2 x 1,925.28 um (core 5.086 mm2). That pass routed 1.223 mm2 of cells
+(1.209 mm2 before the layout's data slew target of 1.0 ns). The allowance
+for closure is 2%, a little above the 1.8% that release 1.0 grew after its
+outline was fixed. The core at 52% is then (1.223 x 1.02 + 1.348) / 0.52 =
+4.991 mm2 at 1.4:1, rounded up to whole rows of 3.78 um, whole sites of
+0.48 um and a die on the routing tracks (0.48 um across, 0.42 um up). The
+row count is also chosen so that the u banks' pin edges fall 0.3 um inside a
+routing cell with the banks within a row of the north edge: 499 rows would
+leave them 4.09 um below it, so the core takes 500 rows.
+
+.. list-table:: Sizes of ``spc8``
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Item
+     - Figure
+     - Source
+   * - Cells at synthesis
+     - 56,025, 0.914 mm2
+     - Synthesis, RTL of commit 0926c4b
+   * - Cells routed, first full pass
+     - 1.223 mm2, 50.6%
+     - Run spc8-first-pass
+   * - Core wanted at 52% with 2% allowance
+     - 4.991 mm2
+     - (1.223 x 1.02 + 1.348) / 0.52
+   * - Core
+     - 2,655.84 x 1,890.00 um, 5.020 mm2
+     - 5,533 sites, 500 rows, from (10.08, 11.34) um
+   * - Die
+     - 2,676.00 x 1,911.42 um, 5.115 mm2, 1.400:1
+     - ``flow/spc8.mk``
+   * - Utilization of the first pass's cells on this core
+     - 51.2%
+     - (1.223 + 1.348) / 5.020
+   * - Cells that keep it between 51% and 52%
+     - 1.212 to 1.262 mm2
+     - -0.9% to +3.2% of the first pass
+
+The bank rows keep the rows and channels of ``spc``: the west passage of
+30 um and the channels of 160 um. The middle and east columns start on the
+router's 7.2 um grid, which is also on the sites, so that no routing cell
+beside a gap is cut by a column's west edge and every cell beside a macro
+abuts it. That makes the west gap 222.1 um and the east gap 146.8 um. The
+east column no longer closes on the east edge: the width left east of its
+30 um passage, 118.6 um, is a strip of rows along the east edge, joined to
+the southern logic where the lanes and the rank network stand. The added
+height of 79 um goes to the southern logic as well.
+
+On the first pass the busiest cut through the bank rows (the south v row)
+crossed the west gap with 350 nets and the east gap with 160, 37% and 26% of
+their Metal2 and Metal4 tracks. An east gap of 105 um, which would carry its
+nets at the west gap's density, left one track of global-route overflow at
+the west gap's corner with the v channel, so the east gap stays near the
+152 um of ``spc`` (run record Outline of spc8).
+
+Pins keep their edges and order. The TopMetal1 pairs stand at a twentieth
+of the width (133.8 um), so the five taps per rail fall at 0.1 to 0.9 of the
+new width.

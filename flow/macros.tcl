@@ -63,9 +63,19 @@ set column_x [list \
 # The east column either closes on the east passage, or, with an east gap given, keeps that
 # gap, and the width left over east of its passage becomes a strip of rows along the east edge,
 # joined to the logic south of the banks where the lanes and the rank network stand.
+#
+# A column's west edge that cuts a routing cell leaves it a few tracks, and the gap's wires along
+# that edge overflowed there, so these two columns start on the router's grid, which is also on
+# the sites. A macro off the sites let the cells beside it come 0.1 um short of it, under the
+# well spacing that the macro's own wells ask.
 if {[info exists ::env(BANK_EAST_GAP)]} {
+  set grid [expr {round($::env(ROUTE_GCELL) * $dbu)}]
   set east_gap [snap [expr {round($::env(BANK_EAST_GAP) * $dbu)}] 0 $site_width]
-  lappend column_x [expr {[lindex $column_x 1] + $macro_width + $east_gap}]
+  lset column_x 1 [snap [expr {[lindex $column_x 0] + $macro_width + $west_gap}] 0 $grid]
+  lappend column_x [snap [expr {[lindex $column_x 1] + $macro_width + $east_gap}] 0 $grid]
+  if {([lindex $column_x 1] - $core_x0) % $site_width || ([lindex $column_x 2] - $core_x0) % $site_width} {
+    utl::error FLW 4 "the router's grid of [expr {$grid / double($dbu)}] um is off the sites"
+  }
   set strip_west [expr {[lindex $column_x 2] + $macro_width + $passage}]
   if {$strip_west > $core_x1} {
     utl::error FLW 3 "the bank columns and their gaps are wider than the core"

@@ -1,6 +1,6 @@
-# eight pair lanes: the outline of the first full pass, and the east column kept at its gap
-export DIE_AREA      = 0 0 2695.2 1925.28
-export CORE_AREA     = 10.08 11.34 2685.12 1912.68
+# eight pair lanes: the outline fixed from the first full pass, and the east column kept at its gap
+export DIE_AREA      = 0 0 2676.0 1911.42
+export CORE_AREA     = 10.08 11.34 2665.92 1901.34
 export BANK_WEST_GAP = 225
 export BANK_EAST_GAP = 150
 
