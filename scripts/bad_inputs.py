@@ -56,36 +56,56 @@ def extra_cells(text):
     return replace_once(text, "END COMPONENTS\n", cells + "END COMPONENTS\n", "DEF")
 
 
-def smaller_cells(text):
-    # buffers and delay cells become the smallest buffer, which has the same pins
-    text, count = re.subn(r"(?m)^(    - \S+ )sg13g2_(?:buf_(?:2|4|8|16)|dlygate4sd[13]_1)\b", r"\1sg13g2_buf_1", text)
-    if count < 1000:
-        raise Broken(f"only {count} buffers and delay cells")
-    return text
+def fewer_cells(text):
+    # 1,000 scan flip-flops and their connections leave the layout, about 0.064 mm2
+    count = 1000
+    names = re.findall(r"^    - (\S+) sg13g2_sdfrbpq_1 ", text, re.M)[:count]
+    if len(names) < count:
+        raise Broken(f"only {len(names)} sg13g2_sdfrbpq_1 cells")
+    names = set(names)
+    match = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
+    if not match:
+        raise Broken("no COMPONENTS line")
+    text = text.replace(match.group(0), f"COMPONENTS {int(match.group(1)) - count} ;")
+    text = re.sub(r"^    - (\S+) sg13g2_sdfrbpq_1 [^\n]*\n", lambda line: "" if line.group(1) in names else line.group(0),
+                  text, flags=re.M)
+    return re.sub(r"\( (\S+) \S+ \) ?", lambda pin: "" if pin.group(1) in names else pin.group(0), text)
 
 
 def weak_clock_buffer(text):
-    # the strongest buffer below the end of the trunk of clk becomes the weakest buffer, which delays
-    # its part of the tree against the rest
-    def loads(net_pattern):
-        net = re.search(r"^    - " + net_pattern + r" ((?:\( \S+ \S+ \) )+)", text, re.M)
-        if not net:
-            raise Broken(f"no net {net_pattern}")
-        return [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(1)) if pin == "A"]
+    # Below the end of the trunk of clk, the first net that feeds two or more tree cells has its
+    # strongest one made the weakest of its kind, which delays that part of the tree against the
+    # rest. A cell alone on its net would delay the whole tree and leave the skew as it was.
+    nets = {net.group(1): net.group(2) for net in re.finditer(r"^    - (\S+) ((?:\( \S+ \S+ \) )+)", text, re.M)}
 
-    trunk_end = loads("clknet_1_0_0_clk")
-    if not trunk_end:
-        raise Broken("clknet_1_0_0_clk drives no buffer")
-    output = re.search(r"^    - (\S+) \( " + re.escape(trunk_end[0]) + r" X \)", text, re.M)
-    if not output:
-        raise Broken(f"{trunk_end[0]} drives no net")
-    driven = loads(re.escape(output.group(1)))
-    cells = [re.search(r"^    - " + re.escape(inst) + r" (sg13g2_buf_(\d+)) ", text, re.M) for inst in driven]
-    cells = [cell for cell in cells if cell]
-    if not cells:
-        raise Broken(f"no buffer below {trunk_end[0]}")
-    cell = max(cells, key=lambda match: int(match.group(2)))
-    return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), "sg13g2_buf_1"), "DEF")
+    def loads(net):
+        if net not in nets:
+            raise Broken(f"no net {net}")
+        return [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", nets[net]) if pin == "A"]
+
+    def output(inst):
+        drivers = (f"( {inst} X )", f"( {inst} Y )")
+        net = next((name for name, pins in nets.items() if any(driver in pins for driver in drivers)), None)
+        if net is None:
+            raise Broken(f"{inst} drives no net")
+        return net
+
+    def tree_cell(inst):
+        return re.search(r"^    - " + re.escape(inst) + r" (sg13g2_(buf|inv)_(\d+)) ", text, re.M)
+
+    net = "clknet_1_0_0_clk"
+    for _ in range(20):
+        cells = [cell for cell in map(tree_cell, loads(net)) if cell]
+        if not cells:
+            raise Broken(f"no buffer or inverter on {net}")
+        if len(cells) >= 2:
+            break
+        net = output(re.match(r"^    - (\S+)", cells[0].group(0)).group(1))
+    else:
+        raise Broken("no branch of the tree below clknet_1_0_0_clk")
+    cell = max(cells, key=lambda match: int(match.group(3)))
+    weakest = f"sg13g2_{cell.group(2)}_1"
+    return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), weakest), "DEF")
 
 
 def trunk_without_rule(text):
@@ -178,7 +198,7 @@ def main():
          floorplan("topmetal2"), {}, [r"^FAIL 2 shapes on TopMetal2$", r"^FAIL 1 pairs of 2 TopMetal2 lines"]),
         ("utilization", lambda: edit(args.layout, out / "utilization.def", extra_cells),
          floorplan("utilization"), {}, [r"^FAIL utilization 5[2-9]\.\d%"]),
-        ("utilization-low", lambda: edit(args.layout, out / "utilization_low.def", smaller_cells),
+        ("utilization-low", lambda: edit(args.layout, out / "utilization_low.def", fewer_cells),
          floorplan("utilization_low", 1), {}, [r"^FAIL utilization (50|4\d)\.\d% on the routed layout, at least 51%"]),
         ("clock-tree", lambda: edit(args.layout, out / "tree.def", weak_clock_buffer),
          ["scripts/clock_tree_run.sh", str(out / "tree.def"), str(out / "tree")], tree_env,
