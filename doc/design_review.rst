@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan found R11 to
-R16, and a reading of release 1.0 and its whole sign-off run found R17 to
-R19. Each row gives the failing case, its severity, the fix now in the
+R16, a reading of release 1.0 and its whole sign-off run found R17 to
+R19, and a reading of the plan's eight-lane level ``spc8`` with both levels'
+limits and release 1.0.1's documents found D1 to D4. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``), and a run
 of several tests lists them in order (``test=reset_ring,reset_tap``).
@@ -202,3 +203,52 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
        that copy's fail bit alone.
      - ``make svf-chain`` on the final netlist, ``make svf-chain-rtl`` (run
        record BIST sequence through three TAPs)
+   * - D1
+     - At eight lanes, one region per layer holds 16 clusters of the
+       event, all in the candidate's window. The gather read the region's
+       whole list, 16 beats, and the latency was 44 cycles against 40 (60
+       with 32 clusters), 52 against 48 on release 1.0.1. The testbench's
+       latency run sends at most eight clusters per layer, so no run
+       showed it.
+     - high
+     - The gather ends a layer's reads once it has kept eight clusters, four
+       beats after the one that brought the eighth (specification, section
+       Window and gather). Both levels' RTL changes, and ``spc`` is signed
+       off again.
+     - ``make dense-bench`` at four and eight lanes: 16 and 32 clusters in
+       one region give 48 and 40 cycles, and release 1.0.1's gather fails it
+       (52 and 68, 44 and 60). Run record Gather read limit
+   * - D2
+     - An event with 16 u and 16 v clusters in one region each, and two
+       back-to-back candidates whose windows hold indices 0 to 7 and 8 to
+       15. Each candidate read the whole list, so the block took one
+       candidate every 16 cycles, not 8, while the workload run reads 8.00.
+     - medium
+     - None to the design. The specification reads the peak load as eight
+       clusters per layer and event, and states the interval of a denser
+       event as the cycles of its gather reads, max(64 / ``LANES``, R).
+     - ``test=dense_interval`` of the dense-window bench: 16 cycles at four
+       and eight lanes, as stated
+   * - D3
+     - At eight lanes, 1.259 mm2 of routed cells and 1.348 mm2 of macros
+       give a 5.013 mm2 core at 52%, and the plan's outline already read
+       52.1%. Growth of 1.8% after the outline is fixed, as release 1.0
+       grew, reads 52.5%, over the bar.
+     - medium
+     - The outline of ``spc8`` is derived from its first full pass with an
+       allowance of 2% for closure, rounded up to whole rows and tracks:
+       2,676.00 x 1,911.42 um (physical plan, section Eight lanes). The
+       routed utilization check also fails below 51%.
+     - ``make routed-floorplan`` with its lower bar on every routed layout,
+       and its broken input below 51% in ``make bad-inputs`` (run record
+       Outline of spc8)
+   * - D4
+     - The eight-lane limits allowed 172,500 synthesized cells, so a
+       netlist four times the plan's size would pass, and bounded no die
+       area, so a layout at 45% would pass every locked limit.
+     - medium
+     - The locked limits hold 62,000 cells at eight lanes. The die area
+       joins them once the outline is fixed, and the utilization check has
+       its lower bar of 51% (D3).
+     - The sign-off's lock and size checks of ``signoff/spc8.toml``; the
+       die area is not in the limits yet

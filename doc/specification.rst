@@ -273,6 +273,15 @@ those regions. The gather keeps the first eight in-window clusters of each
 layer in this order, as u(0) to u(nu - 1) and v(0) to v(nv - 1), with nu and
 nv at most 8.
 
+Both layers are read in step, one index a cycle. A layer stops reading once
+it has kept eight clusters. Its keep decision comes four cycles after the
+read (three for the bank read and one for the compare), so up to four more
+indices of that layer are read and their clusters are not used. A
+candidate's reads therefore end, for each layer, at the end of the longer of
+its one or two region lists, or four indices after the index that brought
+its eighth kept cluster, whichever comes first. The candidate takes as many
+gather cycles as its later layer, and at least one.
+
 Conversion
 ----------
 
@@ -320,12 +329,26 @@ cycles. At the peak load (back-to-back candidates,
 eight clusters per layer and event, both cluster streams writing every
 cycle), the block accepts one candidate every 64 / ``LANES`` cycles.
 
+An event with more clusters in a candidate's window regions than eight per
+layer takes, for that candidate, as many cycles as its gather reads (section
+Window and gather). The block then accepts one candidate every
+max(64 / ``LANES``, R) cycles, with R the gather cycles of the candidate.
+For two back-to-back candidates of an event with 16 u and 16 v clusters in
+one region each, whose windows hold list indices 0 to 7 and 8 to 15, the
+first reads 12 indices and the second all 16, and their results are 16
+cycles apart at both lane counts.
+
 The latency is counted from the clock edge that accepts a candidate
 (``cand_valid`` and ``cand_ready`` high) to the edge that samples its result
 (``res_valid`` high). With an empty queue, both events closed before the
 candidate arrives and every stored cluster in window, it is at most
 32 + 64 / ``LANES`` cycles: 40 at ``LANES`` = 8 and 48 at ``LANES`` = 4. The
-table below is the plan's budget at 8 lanes.
+table below is the plan's budget at 8 lanes, for eight clusters per layer.
+With more clusters in window the reads end four indices after the eighth
+kept cluster, so a window of 16 or 32 clusters in one region takes four
+cycles more than one of eight and meets the bound exactly (40 cycles at 8
+lanes, 48 at 4). Spread across two regions, 16 clusters take no longer than
+eight in one region, and 32 take as long as 16.
 
 .. list-table:: Latency budget at ``LANES`` = 8
    :header-rows: 1
@@ -406,31 +429,37 @@ cells where the slot state and region counts take about 6,400, and gave the
 conversion lanes 2,500 where four 17 x 16 multipliers take about 5,800. The
 corrected estimate is 46,000 cells and 0.78 mm2 of cells at synthesis.
 
-The lane count is the constant ``LANES`` of the package ``spc_pkg``. The
-parameter ``LANES`` of ``spc`` takes its default from it, and the testbench
-reads the same constant, so that its traffic and its bounds on the interval
-and the latency follow the design. The testbench is also run at 8 lanes,
-the plan's count, on a copy of the package with ``LANES`` = 8
-(``make bench-lanes``, or ``BENCH_LANES`` for another count). This run is a
-check of the testbench and of the RTL at 8 lanes in simulation, not a
-layout, and builds no netlist.
+The lane count is the constant ``LANES`` of the package ``spc_pkg``, set
+from the macro ``SPC_LANES`` (4 where none is given). The parameter
+``LANES`` of ``spc`` takes its default from it, and the testbench reads the
+same constant, so that its traffic and its bounds on the interval and the
+latency follow the design. Two levels are built from the same sources, with
+the top module ``spc`` in both:
 
-.. list-table:: Testbench figures by lane count
+.. list-table::
    :header-rows: 1
-   :widths: 12 26 20 30
+   :widths: 12 12 22 18 36
 
-   * - ``LANES``
+   * - Level
+     - ``LANES``
      - Candidate interval (cycles)
      - Latency (cycles)
-     - Run
-   * - 4
+     - Cells at synthesis, without macros (RTL of commit 0926c4b)
+   * - ``spc``
+     - 4
      - 16
      - 44
-     - sign-off bench (``make bench``)
-   * - 8
+     - 46,371, 0.781 mm2
+   * - ``spc8``
+     - 8
      - 8
      - 36
-     - ``make bench-lanes``
+     - 56,025, 0.914 mm2
+
+``spc`` is release 1.0.1's level. ``spc8`` is the plan's lane count, with
+its own outline (physical plan, section Eight lanes). The interval and the
+latency are those of the testbench at the peak load. At 8 lanes the block
+takes 16.7 M candidates/s.
 
 Clocks, resets and crossings
 ----------------------------
