@@ -134,13 +134,18 @@ set queue_top [expr {$core_y0 + $macro_height}]
 # no cells between the backs of the u and v rows
 odb::dbBlockage_create $block $core_x0 [expr {$v_north + $macro_height}] $core_x1 $u_south
 
-# one row clear along every pin edge
+# One row clear along every pin edge. Where the row beyond it turns its n-well toward the bank,
+# a cell beside the bank's corner came 1.6 um from the bank's own well, under the kit's 1.8 um
+# between wells of different nets, so the clear row can reach past the corners.
+set corner [expr {[info exists ::env(BANK_CORNER_CLEARANCE)] ? round($::env(BANK_CORNER_CLEARANCE) * $dbu) : 0}]
 foreach entry [concat $banks_u $banks_v] {
   set box [[lindex $entry 1] getBBox]
+  set x0 [expr {[$box xMin] - $corner}]
+  set x1 [expr {[$box xMax] + $corner}]
   if {[lindex $entry 0] % 2 == 0} {
-    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $row_height}] [$box xMax] [$box yMin]
+    odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $row_height}] $x1 [$box yMin]
   } else {
-    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_height}]
+    odb::dbBlockage_create $block $x0 [$box yMax] $x1 [expr {[$box yMax] + $row_height}]
   }
 }
 foreach entry $queue {

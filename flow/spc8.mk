@@ -3,5 +3,7 @@ export DIE_AREA      = 0 0 2676.0 1911.42
 export CORE_AREA     = 10.08 11.34 2665.92 1901.34
 export BANK_WEST_GAP = 225
 export BANK_EAST_GAP = 150
+# the rows below the northern rows' pin edges turn their n-wells toward the banks on this outline
+export BANK_CORNER_CLEARANCE = 2.0
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
