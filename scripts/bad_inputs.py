@@ -45,8 +45,8 @@ def topmetal2_lines(text):
 
 
 def extra_cells(text):
-    # 2,000 delay cells add 0.033 mm2, about 0.7% of the core
-    count = 2000
+    # 4,000 delay cells add 0.066 mm2, about 1.3% of the core of either level
+    count = 4000
     match = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
     if not match:
         raise Broken("no COMPONENTS line")

@@ -7,8 +7,8 @@ import sys
 from collections import Counter, defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_LEF = "build/views/spc.lef"
-DEFAULT_DEF = "build/flow/results/ihp-sg13g2/spc/base/6_final.def"
+DEFAULT_LEF = "build/spc/views/spc.lef"
+DEFAULT_DEF = "build/spc/flow/results/ihp-sg13g2/spc/base/6_final.def"
 DEFAULT_SVF = "tests/cases/mbist.svf"
 DEFAULT_OUT = "doc/integration_tables.rst"
 
