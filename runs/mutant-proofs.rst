@@ -247,3 +247,24 @@ split above. The proofs do not cover ``scan_en`` high in functional
 operation, nor the two facts of the core controller. The macro model
 trusts that the kit's macro returns the same word for the same address and
 contents, collisions included, as the kit's model does.
+
+Eight lanes and the gather's read limit
+---------------------------------------
+
+The eight-lane level leaves the same four survivors, at the same lines
+(mutant 8 there is mutant 6 here). The window, macro and gather proofs do
+not depend on the lane count. The height store's proof for mutant 103 set
+four lanes itself, and now also runs at eight (``store8_proof``,
+``store8_bad``, with ``STORE_LANES`` = 8). On the gather with its read
+limit (commit 0926c4b) ``make mutant-proofs`` passed every proof, and the
+two eight-lane runs of the height store ended as they must:
+
+.. code-block:: text
+
+   mutant108-gather index_proof PASS rc=0 275 s
+   mutant103-gather reads_proof PASS rc=0 610 s
+   SBY [consumer_store8_proof] DONE (PASS, rc=0)
+   SBY [consumer_store8_bad] DONE (FAIL, rc=0)
+
+``make mutant-proofs-bad`` was not rerun after the gather change; its other
+planted faults are as before.

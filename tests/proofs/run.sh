@@ -36,6 +36,7 @@ if [ "$kind" = proof ]; then
     "mutant103-conversion consumer.sby convert_proof - $consumer"
     "mutant103-lanes consumer.sby lanes_proof - $consumer"
     "mutant103-store consumer.sby store_proof - $consumer"
+    "mutant103-store8 consumer.sby store8_proof - $consumer"
   )
 elif [ "$kind" = bad ]; then
   runs=(
@@ -48,6 +49,7 @@ elif [ "$kind" = bad ]; then
     "mutant103-conversion consumer.sby convert_bad - $consumer"
     "mutant103-lanes consumer.sby lanes_bad consumer_bad $consumer"
     "mutant103-store consumer.sby store_bad - $consumer"
+    "mutant103-store8 consumer.sby store8_bad - $consumer"
   )
 else
   echo "usage: $0 proof|bad OUT JOBS" >&2

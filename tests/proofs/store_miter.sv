@@ -23,6 +23,12 @@ module store_miter (
   input  logic [1:0][7:0]  other_v_size
 );
 
+  // lanes of the height store under proof, 4 unless the run sets STORE_LANES
+`ifndef STORE_LANES
+`define STORE_LANES 4
+`endif
+  localparam int LANES = `STORE_LANES;
+
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -58,20 +64,20 @@ module store_miter (
     logic             issue_valid;
     logic             issue_last;
     logic [11:0]      issue_id;
-    logic [3:0]       issue_pair_valid;
+    logic [LANES-1:0] issue_pair_valid;
     logic [0:0][15:0] issue_u_height;
     logic [0:0][3:0]  issue_u_size;
     logic [0:0][7:0]  issue_u_ref;
-    logic [3:0][15:0] issue_v_height;
-    logic [3:0][3:0]  issue_v_size;
-    logic [3:0][7:0]  issue_v_ref;
+    logic [LANES-1:0][15:0] issue_v_height;
+    logic [LANES-1:0][3:0] issue_v_size;
+    logic [LANES-1:0][7:0] issue_v_ref;
   } copy_t;
 
   copy_t gold;
   copy_t other;
 
   spc_height_store #(
-    .LANES(4)
+    .LANES(LANES)
   ) u_gold (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -106,7 +112,7 @@ module store_miter (
   );
 
   spc_height_store #(
-    .LANES(4)
+    .LANES(LANES)
   ) u_other (
     .clk             (clk),
     .rst_n           (rst_n),
