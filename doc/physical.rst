@@ -47,6 +47,9 @@ Sizes
    * - Cells routed, release 1.0.1, with the reset trees
      - 1.049 mm2, 52.0%
      - Run release-1.0.1
+   * - Cells routed with the gather's read limit and the data slew target
+     - 1.045 mm2, 51.9%
+     - Run spc-gather
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
@@ -303,6 +306,9 @@ leave them 4.09 um below it, so the core takes 500 rows.
    * - Cells that keep it between 51% and 52%
      - 1.212 to 1.262 mm2
      - -0.9% to +3.2% of the first pass
+   * - Cells routed on this outline, closed
+     - 1.229 mm2, 51.3%
+     - Run spc8-closure
 
 The bank rows keep the rows and channels of ``spc``: the west passage of
 30 um and the channels of 160 um. The middle and east columns start on the
@@ -320,6 +326,13 @@ their Metal2 and Metal4 tracks. An east gap of 105 um, which would carry its
 nets at the west gap's density, left one track of global-route overflow at
 the west gap's corner with the v channel, so the east gap stays near the
 152 um of ``spc`` (run record Outline of spc8).
+
+On this outline the row below each northern row's pin edge has its n-well
+toward the bank, and a cell beside a bank's corner came 1.6 um from the
+bank's own well, under the kit's 1.8 um between wells of different nets. The
+clear row along each pin edge therefore reaches 2 um past the banks' corners
+(``BANK_CORNER_CLEARANCE``, run record Closure of spc8). On ``spc`` those
+rows are flipped.
 
 Pins keep their edges and order. The TopMetal1 pairs stand at a twentieth
 of the width (133.8 um), so the five taps per rail fall at 0.1 to 0.9 of the

@@ -266,5 +266,5 @@ two eight-lane runs of the height store ended as they must:
    SBY [consumer_store8_proof] DONE (PASS, rc=0)
    SBY [consumer_store8_bad] DONE (FAIL, rc=0)
 
-``make mutant-proofs-bad`` was not rerun after the gather change; its other
-planted faults are as before.
+``make mutant-proofs-bad`` then ran every miter on its planted fault, the
+eight-lane one included, and each failed as it must (10 of 10).
