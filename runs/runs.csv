@@ -43,3 +43,13 @@ reset-rt10,2026-12-26,"rt8 without any spacing rule",grt,,,,0,,,,"last global ro
 release-1.0.1-rt8-layout,2026-12-26,34e6e7a,sign-off,0.400,0.00,0.054,1,0,1042790,51.9,"make signoff from a clean checkout, 61 minutes at 8 threads: SIGNOFF PASS, but 1 track of global-route overflow in the v strip of region 3 (R3) and the clock-tree check's broken input no longer applied; a release run failed only its record; superseded"
 release-1.0.1,2026-12-26,"0736c15, and 3fe644e for the bad-inputs step",sign-off,0.370,0.00,0.058,0,0,1048573,52.0,"make signoff from a clean checkout, 62 minutes at 8 threads, kit's extra DRC rules included; SIGNOFF PASS, every own check passed, 9 of 9 failed on their broken inputs after 3fe644e; runs/signoff.csv recorded"
 release-1.0.1-release-run,2026-12-26,3fe644e,sign-off,0.370,0.00,0.058,0,0,1048573,52.0,"signoff run --release on the same checkout, 20 minutes at 6 threads; SIGNOFF PASS with nothing open (extra DRC rules left out by the release at this size)"
+spc8-first-pass-noslew,2026-12-26,3669b04,route,0.59,0.00,,0,0,1209000,50.3,"eight lanes on the provisional outline 2,695.2 x 1,925.28 um, before the data slew target; slack is the flow's at global route"
+spc-slew-none,2026-12-26,3669b04,grt,0.72,0.00,,,,1049000,52.0,"four lanes with the gather's read limit at 7 threads, no data slew target; flow's estimate; not kept"
+spc-slew-0.75,2026-12-26,3669b04,route,0.44,0.00,,1,0,1067000,52.4,"data slew target 0.75 ns: 237 flops sized up, over 52%; flow's slack at global route; not kept"
+spc-slew-1.0,2026-12-26,3669b04,grt,0.94,0.00,,,,1045000,51.9,"data slew target 1.0 ns; flow's estimate at global route"
+spc8-first-pass,2026-12-26,80a8df4,route,0.14,0.00,,0,0,1223000,50.6,"eight lanes on the provisional outline with the slew target; flow's slack after routing; the outline is derived from this pass"
+spc8-east-gap-105,2026-12-26,"80a8df4, outline of 9ec26f3, east gap 105 um",grt,0.65,0.00,,1,,1224000,51.2,"fixed outline with a 105 um east gap: 1 track of Metal1 overflow at the west gap's corner with the v channel; not kept"
+spc8-fixed,2026-12-26,"9ec26f3 without its column change",sign-off,0.756,0.00,,1,82,1227300,51.3,"fixed outline, east column off the sites: SIGNOFF FAIL on 82 NW.b1 markers beside the east column, 1 track of Metal1 overflow at the west gap; every other check passed"
+spc-gather,2026-12-26,"80a8df4, again on 9ec26f3 and b937932",sign-off,0.911,0.00,0.059,2,0,1045142,51.9,"four lanes with the gather's read limit and the slew target, 7 threads: SIGNOFF PASS, extra DRC rules in, every own check passed, 10 of 10 failed on their broken inputs; the two later commits changed shared flow scripts, and the layout they rebuilt gave the sign-off a byte-identical DEF and the same figures; 2 gcells of 1-track Metal1 overflow at the west gap's mouth of the v channel (R3)"
+spc8-grid,2026-12-26,9ec26f3,sign-off,0.484,0.00,0.044,0,8,1225925,51.3,"middle and east columns on the router's grid: no global-route overflow; SIGNOFF FAIL on 8 NW.b1 markers at the northern rows' bottom corners"
+spc8-closure,2026-12-26,b937932,sign-off,0.482,0.00,0.054,0,0,1228775,51.3,"clear row 2 um past the banks' corners: SIGNOFF PASS, 29 passed, extra DRC rules in; every own check passed"
