@@ -20,14 +20,9 @@ The release's databases were read stage by stage. ``rebuffer2316`` was
 inserted by the setup repair after placement as a sg13g2_buf_2. The repair
 after the clock tree made it a sg13g2_buf_1, and ``rebuffer10503`` went the
 same way in the repair after global route. The router's repair sizes every
-cell together for slack and area, and on paths that still meet it gives
-slack away for area:
-
-.. code-block:: text
-
-   repair_timing -setup_margin 0.0 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
-   [INFO RSZ-0051] Resized 3107 instances: 784 up, 0 up match, 2323 down, 0 VT
-   [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
+cell together for slack and area before detailed routing, and on paths that
+still meet it gives slack away for area. Its log of the repair after the
+clock tree counts 3,107 cells resized, 2,323 of them down.
 
 Nothing bounds the slew of a data net below the library's 2.5 ns, so the
 sizing can leave a weak buffer on a long net wherever the path still meets

@@ -10,15 +10,10 @@ Trial synthesis and placement
 
 Synthesis of the RTL with the gather's read limit (commit 0926c4b) gave
 56,025 cells and 0.914 mm2 without the macros, against 46,371 cells and
-0.781 mm2 at four lanes. Its worst path by ideal clocks, before any repair,
-was the shadow gain into the conversion product (-1.09 ns), which the plan
-names among the paths that grow:
-
-.. code-block:: text
-
-   Endpoint u_front/u_convert/g_layer[1].g_lane[1].u_lane/product_high[24]$_DFF_PP0_/D, slack -1.0896
-   Startpoint u_shadow/consts[283]$_DFF_PP0_/CLK, rising edge of clk
-   Endpoint u_back/g_lane[1].u_lane/out_score[23]$_DFF_PP0_/D, slack -1.0185
+0.781 mm2 at four lanes. Its worst paths by ideal clocks, before any
+repair, ran from the shadow gain ``u_shadow.consts`` into the conversion
+product of a v lane (-1.09 ns), which the plan names among the paths that
+grow, and from a pair lane's square into its score (-1.02 ns).
 
 Placed with scan, the clock gates, the reset trees, 5% OCV and the 0.2 ns
 uncertainty, the flow repaired these paths within the cycle, and by global
