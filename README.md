@@ -24,9 +24,10 @@ has kept eight clusters (design review D1), which changed the four-lane
 netlist. Both levels were then laid out and signed off whole, each with
 `make signoff-level LEVEL=... SIGNOFF_ARGS=--record`, the kit's extra DRC
 rules included: `spc` in run spc-gather and `spc8` in run spc8-closure, both
-on the layout of commit b937932. Each gave SIGNOFF PASS, and every project
-check passed, each also failing on its broken input. These two runs give
-every figure below. The run records Gather read limit, Weak buffer on the
+on the layout of commit b937932 and last run whole on commit 731c801, which
+added the open item below and a stronger broken input. Each gave SIGNOFF
+PASS, and every project check passed, each also failing on its broken input
+(10 of 10 for each level). These two runs give every figure below. The run records Gather read limit, Weak buffer on the
 worst setup path, Outline of spc8 and Closure of spc8 give their report
 lines.
 
@@ -85,7 +86,7 @@ rules left to the chip's fill.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; netlist simulations, the chained BIST replay on the RTL too (12 minutes 39 seconds on commit b937932) |
+| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; netlist simulations, the chained BIST replay on the RTL too (12 minutes 39 seconds on commit b937932, with nothing else running) |
 | `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of `spc` and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make dense-bench` | the project's bench of dense cluster windows at the level's lane count |
