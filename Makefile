@@ -283,6 +283,19 @@ readme-picture: final-layout
 # hand-off views: GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract
 include scripts/views.mk
 
+# the integration notes' tables of both levels, from the builds as they stand and never building anything,
+# outside ci and signoff: make integration-tables RUN=NAME COMMIT=HASH, with RUN_spc or RUN_spc8 (and
+# COMMIT_spc or COMMIT_spc8) where a level's run differs
+.PHONY: integration-tables integration-tables-level
+
+integration-tables:
+	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) integration-tables-level \
+	  RUN=$(or $(RUN_$(level)),$(RUN)) COMMIT=$(or $(COMMIT_$(level)),$(COMMIT)) &&) true
+
+integration-tables-level:
+	python3 scripts/integration_tables.py --level $(LEVEL) --run "$(RUN)" --commit "$(COMMIT)" --build $(BUILD) \
+	  --def $(FINAL_DEF) --signoff $(SIGNOFF_FULL) --out doc/integration_tables_$(LEVEL).rst
+
 # the sign-off run's four surviving mutants, each proved against the original RTL in a miter
 # (tests/proofs, run record Mutant proofs); outside ci and signoff
 PROOFS := build/proofs

@@ -93,6 +93,7 @@ rules left to the chip's fill.
 | `make views` | the hand-off set of `spc` in `build/spc/views/`: GDS, LEF abstract, netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for the func, shift and bist modes, the BIST vector files for one block and for the chain of three, and the IR and EM reports |
 | `make views-timing` | each Liberty model against flat timing at its corner |
 | `make mutant-proofs` | the proofs of the surviving mutants, outside CI |
+| `make integration-tables RUN=... COMMIT=...` | the integration notes' tables of both levels from their builds as they stand, outside CI; `RUN_spc` and `RUN_spc8` name the levels' runs where they differ |
 | `make readme-picture` | the picture above |
 
 Each stage reruns only when the content of its inputs changes, and a change
