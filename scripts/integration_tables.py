@@ -17,6 +17,7 @@ CLOCK_PORTS = ("clk", "ring_clk", "tck")
 RESET_PORTS = ("rst_n", "ring_rst_n", "trst_n")
 CORNER_ORDER = {"slow": 0, "typ": 1, "fast": 2}
 MODE_ORDER = ["func", "shift", "bist"]
+POINT_ORDER = ["light", "heavy", "edge"]
 SCALE = 1.25
 VIEW_SUFFIXES = [".gds", ".lef", ".v", "_slow.lib", "_typ.lib", "_fast.lib", "_slow.spef", "_typ.spef", "_fast.spef",
                  "_func.sdc", "_shift.sdc", "_bist.sdc", "_mbist.svf", "_mbist_chain3.svf", "_ir.rpt", "_em.rpt"]
@@ -1250,6 +1251,37 @@ def tdo_timing(signoff):
     return found
 
 
+# hand-off Liberty models against flat timing (make views-timing)
+def model_timing(views):
+    folder = os.path.join(views, "timing")
+    if not os.path.isdir(folder):
+        return None
+    found = {}
+    for name in sorted(os.listdir(folder)):
+        match = re.fullmatch(r"model_(\w+?)_(\w+)\.log", name)
+        if not match:
+            continue
+        entry = {}
+        path = os.path.join(folder, name)
+        for line_number, line in open_lines(path):
+            ranged = re.match(r"(\w+) (\w+) (setup|hold): model minus flat from (-?\d+\.\d+) ns \(\S+\) to "
+                              r"(-?\d+\.\d+) ns \(\S+\)$", line)
+            if ranged:
+                entry[ranged.group(3)] = (float(ranged.group(4)), float(ranged.group(5)))
+            verdict = re.match(r"(PASS|FAIL|OPEN) (\w+) (\w+): (\d+) ports, (\d+) of (\d+) slacks outside", line)
+            if verdict:
+                entry["verdict"] = verdict.group(1)
+                entry["ports"] = int(verdict.group(4))
+                entry["outside"] = (int(verdict.group(5)), int(verdict.group(6)))
+        for key in ("setup", "hold", "verdict"):
+            if key not in entry:
+                raise Unreadable("%s: no %s line" % (relative(path), key))
+        found[match.groups()] = entry
+    if not found:
+        raise Unreadable("%s holds no model comparison" % relative(folder))
+    return found
+
+
 # restructured text
 
 def grouped(value):
@@ -1625,6 +1657,23 @@ class Tables:
                      ["Corner", "Modes", "Budget (ns)", "Valid before the next rising edge (ns)",
                       "Earliest change after the falling edge (ns)"], rows, [18, 18, 12, 22, 22])
 
+    def model_part(self, found):
+        if found is None:
+            return ["The Liberty models of %s are not built yet, so they have not been compared with flat timing."
+                    % literal(self.level)]
+        def spread(values):
+            return " to ".join("%+.3f" % (value if abs(value) >= 5e-4 else 0.0) for value in values)
+
+        rows = []
+        for (corner, point), entry in sorted(found.items(), key=lambda item: (
+                CORNER_ORDER.get(item[0][0], 9), POINT_ORDER.index(item[0][1]) if item[0][1] in POINT_ORDER else 9)):
+            rows.append([corner, point, grouped(entry["ports"]), spread(entry["setup"]), spread(entry["hold"]),
+                         "%d of %d" % entry["outside"], entry["verdict"]])
+        return table(self.caption("Liberty models of %s against flat timing (``make views-timing``)" %
+                                  literal(self.level)),
+                     ["Corner", "Point", "Ports", "Setup, model minus flat (ns)", "Hold, model minus flat (ns)",
+                      "Slacks outside", "Verdict"], rows, [10, 10, 8, 20, 20, 12, 10])
+
     def ring_part(self, cases):
         rows = [[sentence_case(case), grouped(offsets), str(busy)] for case, offsets, busy in cases]
         return table(self.caption("Longest ring wait of %s after ``ring_update``, sign-off run's bench "
@@ -1851,6 +1900,7 @@ def main():
         shift = scan_shift(os.path.join(args.netsim, "scan_shift"))
         period = shift_period(args.shift_sdc)
         timing = tdo_timing(args.signoff)
+        models = model_timing(args.views)
 
         tables = Tables(args, abstract, lef_used, layout, report)
         copies = {name: same_file(path, os.path.join(args.views, args.level + suffix)) if views else None
@@ -1866,6 +1916,7 @@ def main():
             ("clock insertion", tables.clock_insertion_part(clock_rows)),
             ("reset", tables.reset_part()),
             ("tdo", tables.tdo_part(timing)),
+            ("liberty", tables.model_part(models)),
             ("ring wait", tables.ring_part(cases)),
             ("scan chains", tables.scan_part(args.chains, shift, period)),
             ("bist runs", tables.bist_run_part(runs, [("single-block sequence", single),
