@@ -1211,6 +1211,8 @@ def view_names(views, level):
                 if match:
                     found = {match.group(1)}
                     break
+        elif suffix == ".lef":
+            found = {match for _, line in open_lines(path) for match in re.findall(r"^\s*MACRO\s+(\S+)", line)}
         elif suffix.endswith(".sdc"):
             found = {match for _, line in open_lines(path) for match in re.findall(r"^current_design (\S+)", line)}
         else:
@@ -1352,9 +1354,14 @@ class Tables:
         else:
             view_text = "%d of %d, without %s" % (len(present), len(expected), ", ".join(
                 literal(name) for name in expected if name not in views))
-        named = [name for name in present if views[name]]
-        if named:
-            view_text += ". The abstract, netlist, Liberty models, SPEF and SDC name the cell %s" % literal(self.level)
+        kinds = []
+        for suffix, kind in ((".lef", "abstract"), (".v", "netlist"), (".lib", "Liberty models"), (".spef", "SPEF"),
+                             (".sdc", "SDC")):
+            if any(views[name] and name.endswith(suffix) for name in present):
+                kinds.append(kind)
+        if kinds:
+            view_text += ". The %s name the cell %s" % (", ".join(kinds[:-1]) + " and " + kinds[-1] if len(kinds) > 1
+                                                       else kinds[0], literal(self.level))
         rows = [
             ["Cell", literal(self.level)],
             ["Pair lanes", "%d" % figure(report, path, "bench_lanes")],
@@ -1539,6 +1546,9 @@ class Tables:
         units = layout["units"]
         components = layout["components"]
         trees = {port: clock_tree(layout, port) for port in CLOCK_PORTS}
+        for port, tree in trees.items():
+            if tree["depths"] is None:
+                raise Unreadable("clock %s reaches no register or macro clock pin" % port)
         cell_names = sorted({cell for tree in trees.values() for cell in tree["cells"]},
                             key=lambda cell: (cell.split("_")[1], int(cell.rsplit("_", 1)[1])))
         rows = [["Buffers and inverters"] + [grouped(sum(trees[port]["cells"].values())) for port in trees]]
@@ -1659,8 +1669,7 @@ class Tables:
 
     def model_part(self, found):
         if found is None:
-            return ["The Liberty models of %s are not built yet, so they have not been compared with flat timing."
-                    % literal(self.level)]
+            return ["The Liberty models of %s have not been compared with flat timing yet." % literal(self.level)]
         def spread(values):
             return " to ".join("%+.3f" % (value if abs(value) >= 5e-4 else 0.0) for value in values)
 
@@ -1678,7 +1687,7 @@ class Tables:
         rows = [[sentence_case(case), grouped(offsets), str(busy)] for case, offsets, busy in cases]
         return table(self.caption("Longest ring wait of %s after ``ring_update``, sign-off run's bench "
                                   "(``test=ring_wait``)" % literal(self.level)),
-                     ["Case", "Phases tried", "Busy (``ring_clk`` cycles)"], rows, [50, 16, 20])
+                     ["Case", "Offsets timed", "Longest busy time (``ring_clk`` cycles)"], rows, [50, 16, 20])
 
     def scan_part(self, count, shift, period):
         chains, scan, on_chains, plain, plain_clocks = scan_chains(self.layout, count)
@@ -1730,7 +1739,7 @@ class Tables:
         lines.append("The longest run, of %s, takes %.1f us. For it %s." % (whole[0], run_us, ", and ".join(texts)))
         return lines
 
-    def sequence_part(self, sequence, title, tck_mhz, copies):
+    def sequence_part(self, sequence, title, tck_mhz):
         chained = sequence.blocks > 1
         rows = []
         for step in sequence.steps:
@@ -1757,16 +1766,20 @@ class Tables:
             lines.append("")
         lines += table(self.caption(caption), headers, rows, widths)
         lines.append("")
-        text = ("The sequence holds %d statements, %d of them with a compare, and addresses a chain of %d %s." % (
-            sequence.statements, sequence.compares, sequence.blocks, "blocks" if chained else "block"))
-        if copies is None:
-            text += " The hand-off views are not built, so they carry no copy of it yet."
-        elif copies:
-            text += " The hand-off views carry it as %s." % literal(copies)
-        else:
-            text += " The copy in the hand-off views differs from it, so the views predate it."
-        lines.append(text)
+        lines.append("The sequence holds %d statements, %d of them with a compare, and addresses %s." % (
+            sequence.statements, sequence.compares, "a chain of %d blocks" % sequence.blocks if chained
+            else "one block"))
         return lines
+
+    def copy_part(self, sequence, copy):
+        if copy is None:
+            return ["The hand-off views of %s are not built, so they carry no copy of %s yet." % (
+                literal(self.level), literal(relative(sequence.path)))]
+        if copy:
+            return ["The hand-off views of %s carry %s as %s." % (literal(self.level), literal(relative(sequence.path)),
+                                                                 literal(copy))]
+        return ["The copy of %s in the hand-off views of %s differs from it, so the views predate it." % (
+            literal(relative(sequence.path)), literal(self.level))]
 
     def replay_part(self, results, sequences):
         rows = []
@@ -1921,10 +1934,10 @@ def main():
             ("scan chains", tables.scan_part(args.chains, shift, period)),
             ("bist runs", tables.bist_run_part(runs, [("single-block sequence", single),
                                                       ("chained sequence", chain)], args.tck_mhz)),
-            ("bist sequence", tables.sequence_part(single, "BIST sequence of one block", args.tck_mhz,
-                                                   copies["single"])),
-            ("bist chain", tables.sequence_part(chain, "BIST sequence through the chain", args.tck_mhz,
-                                                copies["chain"])),
+            ("bist sequence", tables.sequence_part(single, "BIST sequence of one block", args.tck_mhz)),
+            ("bist sequence copy", tables.copy_part(single, copies["single"])),
+            ("bist chain", tables.sequence_part(chain, "BIST sequence through the chain", args.tck_mhz)),
+            ("bist chain copy", tables.copy_part(chain, copies["chain"])),
             ("bist replays", tables.replay_part(results, {"one block": single, "chain of three": chain})),
         ]
         inputs = [path for path in (args.lef if lef_used else None, args.def_file, report_path, args.clock_tree,
