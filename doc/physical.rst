@@ -220,7 +220,7 @@ Two facing rows of strong buffers at the v channel otherwise fed one VDD
 rail, which then carried half as much again as any VSS rail (run record
 Supply EM on the VDD rail at the v channel).
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_spc.rst
    :start-after: .. begin clock trees
    :end-before: .. end clock trees
 
