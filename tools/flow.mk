@@ -8,6 +8,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spc/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/spc/base
 SDC_FILE     ?= constraints/spc.sdc
 LAYPNR       ?= /usr/local/bin/laypnr
+# reads the router's overflow messages and congestion report of the last global route
+GRT_OVERFLOW := tools/grt_overflow.sh
 
 # the netlist comes from synthesis, so the flow's own synthesis never runs
 FLOW_SYNTH := $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
