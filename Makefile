@@ -134,6 +134,11 @@ $(STAMPS)/early: place $(SHARED_STAMPS)/sram-model FORCE
 check-floorplan: place
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(PLACED_DEF)
 
+# design review R3: no gcell edge over its capacity after the flow's last global route
+.PHONY: grt-overflow
+grt-overflow: grt
+	GRT_KEY=$(LEVEL)/grt-overflow $(GRT_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log
+
 # Both levels run side by side, each at its own thread count and with its log in its build
 # folder, and the target fails if either fails.
 run_levels = mkdir -p $(foreach level,$(LEVELS),build/$(level)) && status=0; \
@@ -146,7 +151,7 @@ run_levels = mkdir -p $(foreach level,$(LEVELS),build/$(level)) && status=0; \
 ci: sram-model
 	@$(call run_levels,ci-level)
 
-ci-level: bench dense-bench equiv grt equiv-flow early check-floorplan netsim
+ci-level: bench dense-bench equiv grt grt-overflow equiv-flow early check-floorplan netsim
 
 # sign-off: the routed layout to GDS, the whole sign-off run, the netlist simulations on the final
 # netlist, and the project's own checks of what the sign-off command does not measure. The steps
@@ -178,7 +183,7 @@ signoff-level:
 VIEW_STEPS_spc := views views-timing
 VIEW_STEPS_spc8 :=
 
-signoff-steps: dense-bench final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
+signoff-steps: dense-bench final-layout grt-overflow signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
 	$(VIEW_STEPS_$(LEVEL)) bad-inputs
 
 final-layout: $(STAMPS)/layout
@@ -256,7 +261,8 @@ bad-inputs: $(STAMPS)/bad-inputs
 
 $(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
 	$(call stage,FLOW_LEFS="$(FLOW_LEFS)" EM_LEFS="$(TECH_LEF) $(CELL_LEFS)" python3 scripts/bad_inputs.py \
-	  --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/6_final.spef --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_FULL) \
+	  --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/6_final.spef --netlist $(FINAL_NETLIST) --grt-log $(FLOW_LOGS)/5_1_grt.log \
+	  --signoff $(SIGNOFF_FULL) \
 	  --config $(SIGNOFF_TOML) \
 	  --out $(OWN)/bad_inputs --jobs 4 --threads $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )), \
 	  $(FINAL_DEF) $(FLOW_RESULTS)/6_final.spef $(FINAL_NETLIST) $(SIGNOFF_FULL)/report.json \
@@ -264,7 +270,7 @@ $(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
 	  flow/config.mk $(FLOW_CONFIG) scripts/bad_inputs.py scripts/floorplan_check.tcl scripts/clock_tree_run.sh \
 	  scripts/clock_tree_check.tcl scripts/clock_trunk_check.tcl scripts/supply_em.py scripts/bist_power.py \
 	  $(DESIGN_FILE) tools/netsim_run.sh tb/spc_jtag_driver.sv tb/spc_ring_driver.sv tests/netlist/scan_shift_tb.sv \
-	  tests/netlist/scan_chains.py tests/netlist/xcheck_tb.sv, \
+	  tests/netlist/scan_chains.py tests/netlist/xcheck_tb.sv $(FLOW_LOGS)/5_1_grt.log tools/grt_overflow.sh, \
 	  $(OWN)/bad_inputs/summary.txt)
 
 clean:

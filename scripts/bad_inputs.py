@@ -128,6 +128,17 @@ def output_undriven(text):
 
 
 # power
+def overflow_after_last_route(text):
+    """the router's overflow message after the last global route, in place of any that it gave"""
+    lines = text.split("\n")
+    last = max((number for number, line in enumerate(lines) if line.startswith("global_route ")), default=None)
+    if last is None:
+        raise Broken("no global_route command")
+    tail = [line for line in lines[last + 1:] if "GRT-9010]" not in line]
+    overflow = "[INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks."
+    return "\n".join(lines[:last + 1] + [overflow] + tail)
+
+
 def scaled_currents(source, target, factor):
     target.mkdir(parents=True, exist_ok=True)
     for net in ("VDD", "VSS"):
@@ -156,6 +167,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
     parser.add_argument("--spef", required=True, help="the router's SPEF of that DEF")
     parser.add_argument("--netlist", required=True, help="routed netlist")
+    parser.add_argument("--grt-log", required=True, help="the flow's global-route log")
     parser.add_argument("--signoff", required=True, help="folder of the whole sign-off run")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--out", required=True)
@@ -213,6 +225,9 @@ def main():
         ("scan-shift", lambda: edit(args.netlist, out / "scan.v", scan_enable_low),
          netsim + ["scan-shift", str(out / "scan.v"), str(out / "scan")], {"NETSIM_THREADS": threads},
          [r"^scan-shift: summary 'scan shift: [0-7] passed, [1-8] failed'"]),
+        ("grt-overflow", lambda: edit(args.grt_log, out / "grt.log", overflow_after_last_route),
+         ["tools/grt_overflow.sh", str(out / "grt.log")], {"GRT_PENDING": "/dev/null"},
+         [r"^FAIL grt-overflow: the last global route \(line \d+\) leaves 3 gcell edges over capacity by 5 tracks$"]),
         ("xcheck", lambda: edit(args.netlist, out / "xcheck.v", output_undriven),
          netsim + ["xcheck", str(out / "xcheck.v"), str(out / "xcheck")], {"NETSIM_THREADS": threads},
          [r"^xcheck: cand_ready: \d+ samples, [1-9]\d* unknown$"]),
