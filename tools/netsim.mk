@@ -35,7 +35,8 @@ $(STAMPS)/svf-replay: $(NETSIM_AFTER) FORCE
 
 # the BIST sequence through three blocks in one chain
 SVF_CHAIN_INPUTS := tb/spc_jtag_driver.sv tb/spc_ring_driver.sv tests/netlist/svf_replay_tb.sv \
-	tests/netlist/stuck_sram.sh tests/cases/mbist_chain3.svf design.json tools/netsim.mk tools/netsim_run.sh
+	tests/netlist/stuck_sram.sh tests/netlist/svf_offsets.py tests/cases/mbist_chain3.svf design.json \
+	tools/netsim.mk tools/netsim_run.sh
 
 svf-chain: $(STAMPS)/svf-chain
 

@@ -64,7 +64,7 @@ for macro in $macros; do
 done
 benches="tests/netlist/${top}.sv tb/spc_jtag_driver.sv tb/spc_ring_driver.sv"
 for file in $cells $sram_core $srams $benches $design tests/cases/mbist.svf "$chain_svf" \
-            tests/netlist/scan_chains.py tests/netlist/stuck_sram.sh; do
+            tests/netlist/scan_chains.py tests/netlist/stuck_sram.sh tests/netlist/svf_offsets.py; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 
@@ -211,6 +211,25 @@ case "$check" in
         || fail "copy $copy did not pass beside the broken copy $stuck_copy"
     done
     echo "svf-chain: macro $stuck_macro of copy $stuck_copy broken, the replay failed on its fail bit alone, as it must"
+
+    # every header and trailer one register short, then one register long, must fail on a compare
+    for change in short long; do
+      mkdir -p "$out/$change"
+      broken=$out/$change/$(basename "$chain_svf")
+      python3 tests/netlist/svf_offsets.py $change "$chain_svf" "$broken" || fail "no $change copy of $chain_svf"
+      simulate "$out/files.f" "$out/$change/sim.log" -G COPIES=$copies "+svf=$broken"
+      rc=$?
+      log=$out/$change/sim.log
+      grep -E '^svf .*: [0-9]+ statements|MBIST_STATUS' "$log"
+      grep -E '^svf .*:[0-9]+: ' "$log" | head -n 3
+      [ $rc -ne 0 ] || fail "the replay passed with its offsets one register $change"
+      grep -qE '^svf replay: 0 passed, 1 failed$' "$log" || fail "no failed replay in $log"
+      grep -q "^svf replay: $copies copies," "$log" || fail "the sequence did not play to its end in $log"
+      ! grep -qE '^svf .*: (cannot|statement without)' "$log" || fail "$broken holds a statement that the player refused"
+      grep -qE '^svf .*: [0-9]+ statements, [0-9]+ compares, [1-9][0-9]* errors$' "$log" \
+        || fail "no compare failed with the offsets one register $change"
+      echo "svf-chain: offsets one register $change, the replay failed on its compares, as it must"
+    done
     ;;
 esac
 
