@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan found R11 to
 R16, a reading of release 1.0 and its whole sign-off run found R17 to
 R19, and a reading of the plan's eight-lane level ``spc8`` with both levels'
-limits and release 1.0.1's documents found D1 to D4. Each row gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the bench run or flow run that
+limits and release 1.0.1's documents found D1 to D4, and the readings of
+both levels' layouts and of the chained BIST sequence for release 1.1 found
+D5 and D6 and reopened R3. Each row gives the failing case, its severity,
+the fix now in the specification (or the reason for none) and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``), and a run
 of several tests lists them in order (``test=reset_ring,reset_tap``).
 
@@ -41,10 +43,13 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - high
      - Banks unrotated in rows of three, each pin edge facing 80 um of its
        own logic or half of a 160 um shared channel.
-     - Global route with no overflow in the bank strips: the last global
-       route of releases 1.0 and 1.0.1 has none (run records Global route
+     - ``make grt-overflow`` on the last global route, in CI and ``make
+       signoff``. Releases 1.0 and 1.0.1 had none (run records Global route
        of the bank strips, Supply EM on the VDD rail at the v channel, and
-       Reset distribution).
+       Reset distribution). Open at both levels since the gather change:
+       ``spc`` 2 edges and ``spc8`` 1 edge, 1 track each, at the v channel's
+       mouths, listed in ``signoff/pending`` after three attempts (run
+       record Bank strip overflow after the gather change).
    * - R4
      - ``tdo`` changes on the falling edge of ``tck``. Timed against the
        rising edge, the 50 ns budget leaves a compliant TAP no time.
@@ -250,5 +255,31 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - The locked limits hold 62,000 cells at eight lanes. The die area
        joins them once the outline is fixed, and the utilization check has
        its lower bar of 51% (D3).
-     - The sign-off's lock and size checks of ``signoff/spc8.toml``; the
-       die area is not in the limits yet
+     - The sign-off's lock, size and goals checks of
+       ``signoff/spc8.toml``, with the die area in the locked goals
+   * - D5
+     - In the chained BIST sequence of three blocks, a data header one
+       register off at a write, or a data trailer one register off at a
+       read, changed nothing that was compared, and 14 of 40 single offsets
+       one register short or long passed the replay.
+     - medium
+     - Each block gets a signature in MBIST_CTRL through the whole chain,
+       every scan under an offset reads a value that differs by block, and
+       every write under an offset is read back later. An instruction
+       header one register short still passes while its blocks hold
+       BYPASS, since the captured 0001 also selects BYPASS.
+     - ``make svf-chain`` and ``make svf-chain-rtl``, which also replay
+       copies with every offset one register short and one long and must
+       see both fail (run record Header and trailer alignment of the
+       chained BIST sequence)
+   * - D6
+     - At eight lanes the slow-corner skew of ``clk`` is 0.553 ns against
+       0.6 ns. 0.227 ns of it is the derates on the insertion, and the
+       latest sinks are gated registers of the gather that stand in the v
+       channel.
+     - low
+     - None to the tree. A tree of the strongest buffers lowered the
+       insertion by 0.41 ns and the skew by 0.025 ns, but cost 0.14 ns of
+       setup slack at ``spc8`` and put ``spc`` over 52%.
+     - ``make clock-tree`` at every corner and mode (run record Clock tree,
+       section Skew of spc8)

@@ -120,3 +120,63 @@ repair stays on.
 Not checked here: skew after routing and extraction, which the sign-off
 clocks check reads, and the scan and BIST modes, which the flow times
 together with the functional mode.
+
+Skew of spc8
+------------
+
+At eight lanes the tree of ``clk`` reads 2.153 to 2.706 ns at the slow
+corner on the sign-off extraction of run spc8-closure, a skew of 0.553 ns
+against 0.6 ns. The skew counts the early derate on the earliest arrival
+and the late derate on the latest. The late arrivals alone span 2.379 to
+2.706 ns, so 0.227 ns of the skew is the 5% derates on the insertion
+itself, and 0.326 ns is the spread between sinks. The builder's own
+estimate after the tree was 2.360 to 2.494 ns, a spread of 0.134 ns.
+
+The latest sinks, 2.69 to 2.71 ns, are the gather's beat registers
+(``beat_distance``, ``beat_keep`` and ``beat_size``), which the placer put
+in the middle of the v channel among the u conversion lanes, about 300 um
+north of the gather. They hang below the gather's own clock gates. Their
+branch runs through eight levels of the main tree, the gate (0.18 to 0.23
+ns) and five levels behind it, and the last two of these are
+``sg13g2_buf_2``, at 0.19 to 0.25 ns a stage against 0.13 to 0.17 ns for
+the ``sg13g2_buf_16`` stages above. The earliest sinks, 2.38 ns, are
+registers without a gate on short branches: the write registers at the
+east end of the u rows and the queue's write registers. Of the 9,283 sinks,
+248 hang on ``sg13g2_buf_1`` or ``sg13g2_buf_2`` leaves, and 33 of the
+latest 200 do, against none of the earliest 200.
+
+A tree of the three strongest buffers alone (``-buf_list`` with
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``) was tried at both
+levels on the unchanged floorplan (trials e1 and t5, router's
+extraction, slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run spc8-closure / spc-gather
+     - Strongest buffers only
+   * - ``spc8`` insertion, skew, late spread
+     - 2.043 to 2.557 ns, 0.514 ns, 0.299 ns
+     - 1.659 to 2.147 ns, 0.489 ns, 0.314 ns
+   * - ``spc8`` sign-off setup and hold, slow and fast
+     - +0.482 ns, +0.054 ns
+     - +0.344 ns, +0.039 ns
+   * - ``spc`` insertion, skew
+     - 1.512 to 1.891 ns, 0.379 ns
+     - 1.649 to 2.014 ns, 0.365 ns
+   * - ``spc`` routed utilization
+     - 51.9%
+     - 52.2%
+
+The stronger tree lowered the insertion of ``spc8`` by 0.41 ns, and with it
+the derates' share, but the spread between sinks did not narrow, since it
+comes from where the gated registers stand and not from the tree's branch
+points, sizes or trunk taps. It cost ``spc8`` 0.14 ns of setup slack, and
+``spc`` routed over its 52% bar. The shared tree settings therefore stay as
+they are, and the skew of ``spc8`` stays at 0.553 ns, 0.047 ns inside the
+limit. Keeping the gather's registers out of the channel would shorten
+their branches, but the keep-out tried for review case R3 moved the
+channel's logic into the gaps (run record Bank strip overflow after the
+gather change).

@@ -52,4 +52,9 @@ spc8-east-gap-105,2026-12-26,"80a8df4, outline of 9ec26f3, east gap 105 um",grt,
 spc8-fixed,2026-12-26,"9ec26f3 without its column change",sign-off,0.756,0.00,,1,82,1227300,51.3,"fixed outline, east column off the sites: SIGNOFF FAIL on 82 NW.b1 markers beside the east column, 1 track of Metal1 overflow at the west gap; every other check passed"
 spc-gather,2026-12-26,"80a8df4, again on 9ec26f3 and b937932",sign-off,0.911,0.00,0.059,2,0,1045142,51.9,"four lanes with the gather's read limit and the slew target, 7 threads: SIGNOFF PASS, extra DRC rules in, every own check passed, 10 of 10 failed on their broken inputs; the two later commits changed shared flow scripts, and the layout they rebuilt gave the sign-off a byte-identical DEF and the same figures; 2 gcells of 1-track Metal1 overflow at the west gap's mouth of the v channel (R3)"
 spc8-grid,2026-12-26,9ec26f3,sign-off,0.484,0.00,0.044,0,8,1225925,51.3,"middle and east columns on the router's grid: no global-route overflow; SIGNOFF FAIL on 8 NW.b1 markers at the northern rows' bottom corners"
-spc8-closure,2026-12-26,b937932,sign-off,0.482,0.00,0.054,0,0,1228775,51.3,"clear row 2 um past the banks' corners: SIGNOFF PASS, 29 passed, extra DRC rules in; every own check passed"
+spc8-closure,2026-12-26,b937932,sign-off,0.482,0.00,0.054,1,0,1228775,51.3,"clear row 2 um past the banks' corners: SIGNOFF PASS, 29 passed, extra DRC rules in; every own check passed; the last global route leaves 1 track over at the middle column's east edge, which the first record of this run missed (R3)"
+r101-grt,2026-12-26,3fe644e,grt,0.00,0.00,,0,,,,"release 1.0.1 laid out again to global route at 8 threads, for the comparison in run record Bank strip overflow after the gather change"
+t1-channel-keepout,2026-12-26,"d74246b, soft keep-out over both channels' middles",grt,-0.13,-0.27,,3185,,,,"spc: the channels' logic moved into the gaps, 1,383 edges over; spc8 4 edges over; not kept"
+t4-spc-grid,2026-12-26,"d74246b, spc's middle and east columns on the router's grid",route,0.62,0.00,,0,0,1058000,52.2,"spc: no overflow at the last route, utilization over 52%; skew 0.426 ns on the router's extraction; not kept"
+t5-spc-strong-tree,2026-12-26,"d74246b, tree of sg13g2_buf_4, _8 and _16 only",route,0.83,0.00,,0,0,1060000,52.2,"spc: no overflow at the last route, utilization over 52%; skew 0.365 ns; not kept"
+e1-spc8-strong-tree,2026-12-26,"d74246b, tree of sg13g2_buf_4, _8 and _16 only",route,0.344,0.00,0.039,0,0,1222000,51.2,"spc8: no overflow, insertion 0.41 ns lower, skew 0.489 against 0.514 ns on the router's extraction; sign-off setup and hold from --only slack; not kept, 0.14 ns of setup lost"

@@ -30,7 +30,7 @@ start on the router's 7.2 um grid, which lies on the sites.
 Well spacing at the banks' corners
 ----------------------------------
 
-Run spc8-grid had no global-route overflow and failed DRC on the same rule
+Run spc8-grid had no overflow in its first global route and failed DRC on the same rule
 at eight corners: the bottom corners of the northern u and v rows, on both
 sides of each gap.
 
@@ -68,8 +68,9 @@ rules included.
      - 0
    * - Global-route overflow
      - 1 track
-     - none
-     - none
+     - none in the first route
+     - none in the first route, 1 track in the last (run record Bank strip
+       overflow after the gather change)
    * - Setup, func and bist, slow
      - +0.756 ns
      - +0.484 ns
