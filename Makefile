@@ -174,6 +174,11 @@ signoff: sram-model
 signoff-level:
 	$(MAKE) --no-print-directory -k signoff-steps
 
+# Each level hands off its own cell, since the chip's library may hold both and the two must not
+# share a name. The RTL top stays spc at both levels.
+VIEW_CELL_spc := spc
+VIEW_CELL_spc8 := spc8
+
 # the hand-off views are written for spc alone so far
 VIEW_STEPS_spc := views views-timing
 VIEW_STEPS_spc8 :=

@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--layout", required=True, help="the routed DEF, which must be the one the run read")
     parser.add_argument("--em-table", required=True, help="the table of scripts/supply_em.py")
     parser.add_argument("--limits", required=True, help="the specification's limits")
+    parser.add_argument("--cell", required=True, help="the hand-off cell's name")
     parser.add_argument("--em-limit-pct", type=float, required=True, help="percent of the LEF's DC limit")
     parser.add_argument("--power-rail", default="VDD")
     parser.add_argument("--ground-rail", default="VSS")
@@ -258,7 +259,7 @@ def main():
         f"from its report.json, ir/{args.power_rail}.voltage.csv and ir/{args.ground_rail}.voltage.csv",
         condition,
         "",
-        "Static IR drop of spc, worst cell supply pin per rail. The drop is linear in the load current, so the",
+        f"Static IR drop of {args.cell}, worst cell supply pin per rail. The drop is linear in the load current, so the",
         f"drop at {SCALE:g} times peak power is the drop at peak power times {SCALE:g}.",
         "",
     ]
@@ -287,7 +288,7 @@ def main():
         f"and from {args.em_table}, which scripts/supply_em.py wrote from those currents",
         condition,
         "",
-        "Supply EM of spc, worst grid wire and via per rail, in percent of the technology LEF's DC current limit.",
+        f"Supply EM of {args.cell}, worst grid wire and via per rail, in percent of the technology LEF's DC current limit.",
         f"The limit of {args.em_limit_pct:g}% of it is {2 * args.em_limit_pct:g}% of the derated limit, "
         "which is half the DC limit.",
         "",

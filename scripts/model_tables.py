@@ -153,6 +153,14 @@ def cell(library, path):
     return cells[0]
 
 
+# the library and its cell as the views name them
+def named(library, path, cell_name, corner):
+    names = (library.args[0].strip('"') if library.args else "", cell(library, path).args[0].strip('"'))
+    if names != (f"{cell_name}_{corner}", cell_name):
+        raise Unusable(f"{path}: library {names[0]} with cell {names[1]}, {cell_name}_{corner} with {cell_name} due")
+    return library
+
+
 def pins(library, path):
     found = []
     for item in cell(library, path).items:
@@ -214,16 +222,16 @@ def load_changes(name, group, edge, pin_name, capacitance, timed, path):
 
 
 class Grid:
-    def __init__(self, corner, work, transitions):
+    def __init__(self, cell_name, corner, work, transitions):
         self.transitions = transitions
         self.slews = [float(value) for value in transitions]
         self.files = {}
         for data in transitions:
             for clock in transitions:
-                path = Path(work) / f"spc_{corner}_{data}_{clock}.lib"
+                path = Path(work) / f"{cell_name}_{corner}_{data}_{clock}.lib"
                 if not path.is_file():
                     raise Unusable(f"{path} is missing")
-                library = parse(path)
+                library = named(parse(path), path, cell_name, corner)
                 self.files[(data, clock)] = (path, library, pins(library, path))
         self.path, self.library, self.pins = self.files[(transitions[0], transitions[0])]
         for path, _, found in self.files.values():
@@ -255,10 +263,10 @@ class Grid:
 
 
 class Loads:
-    def __init__(self, corner, work):
-        self.path = Path(work) / f"spc_{corner}_loads.lib"
-        self.pins = pins(parse(self.path), self.path)
-        self.clocks, self.timed = read_loads(Path(work) / f"spc_{corner}_loads.tsv")
+    def __init__(self, cell_name, corner, work):
+        self.path = Path(work) / f"{cell_name}_{corner}_loads.lib"
+        self.pins = pins(named(parse(self.path), self.path, cell_name, corner), self.path)
+        self.clocks, self.timed = read_loads(Path(work) / f"{cell_name}_{corner}_loads.tsv")
 
     def changes(self, pin_name, related, kind, group, values):
         if pin_name not in self.pins or related not in self.clocks:
@@ -273,9 +281,9 @@ class Loads:
                             self.timed, self.path)
 
 
-def merge(corner, work, transitions):
-    grid = Grid(corner, work, transitions)
-    loads = Loads(corner, work)
+def merge(cell_name, corner, work, transitions):
+    grid = Grid(cell_name, corner, work, transitions)
+    loads = Loads(cell_name, corner, work)
     slews = grid.slews
     load_index = None
     counts = {"check": 0, "edge": 0, "tree": 0}
@@ -337,6 +345,7 @@ def merge(corner, work, transitions):
 
 def main():
     parser = argparse.ArgumentParser(description="one Liberty model with transition tables from a grid of written models")
+    parser.add_argument("--cell", required=True, help="the hand-off cell's name")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--transitions", required=True, help="transitions in ns, as in the models' file names")
@@ -344,17 +353,17 @@ def main():
     args = parser.parse_args()
     transitions = args.transitions.split()
     try:
-        library, counts, largest = merge(args.corner, args.work, transitions)
+        library, counts, largest = merge(args.cell, args.corner, args.work, transitions)
         lines = []
         write(library, lines)
         Path(args.out).write_text("\n".join(lines) + "\n")
-        parse(args.out)
+        named(parse(args.out), args.out, args.cell, args.corner)
     except (Unusable, OSError) as error:
         print(f"FAIL model {args.corner}: {error}")
         Path(args.out).unlink(missing_ok=True)
         return 1
     size = len(transitions)
-    print(f"model {args.corner}: {counts['check']} check arcs on {size} x {size} data and clock transitions, "
+    print(f"model {args.corner}: cell {args.cell}, {counts['check']} check arcs on {size} x {size} data and clock transitions, "
           f"{counts['edge']} output arcs on {size} clock transitions by load, {counts['tree']} clock tree arcs, "
           f"{counts['timed']} outputs timed flat, which moved their delays by up to {largest[0]:+.3f} ns ({largest[1]})")
     return 0

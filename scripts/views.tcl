@@ -1,10 +1,11 @@
-foreach name {VIEWS_DIR VIEWS_OUTPUTS VIEWS_LEFS} {
+foreach name {VIEWS_DIR VIEWS_OUTPUTS VIEWS_LEFS VIEWS_CELL} {
   if {![info exists env($name)] || $env($name) eq ""} {
     error "$name is not set"
   }
 }
 set out $env(VIEWS_DIR)
 set outputs $env(VIEWS_OUTPUTS)
+set cell $env(VIEWS_CELL)
 set corner [expr {[info exists env(VIEWS_CORNER)] ? $env(VIEWS_CORNER) : ""}]
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
@@ -52,17 +53,18 @@ proc model_sdc {file} {
 if {$outputs eq "check"} {
   set lefs [need VIEWS_LEFS]
   read_lef [lindex $lefs 0]
-  readable $out/spc.lef
-  read_lef $out/spc.lef
-  set master [[ord::get_db] findMaster spc]
+  set lef $out/$cell.lef
+  readable $lef
+  read_lef $lef
+  set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
-    error "$out/spc.lef holds no macro spc"
+    error "$lef holds no macro $cell"
   }
   set lef_pins [llength [$master getMTerms]]
-  puts "lef: spc [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um, $lef_pins pins"
+  puts "lef: $cell [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um, $lef_pins pins"
 
   # inputs need a gate area and outputs a diffusion area
-  set channel [open $out/spc.lef]
+  set channel [open $lef]
   set text [read $channel]
   close $channel
   set missing {}
@@ -81,30 +83,31 @@ if {$outputs eq "check"} {
     }
   }
   if {$pins != $lef_pins} {
-    error "$out/spc.lef: $pins pins read for antenna areas, $lef_pins in the abstract"
+    error "$lef: $pins pins read for antenna areas, $lef_pins in the abstract"
   }
   if {[llength $missing]} {
-    error "$out/spc.lef: no antenna area on [llength $missing] pins, first [lindex $missing 0]"
+    error "$lef: no antenna area on [llength $missing] pins, first [lindex $missing 0]"
   }
   puts "lef: antenna areas on every signal pin"
 
   foreach name [setting VIEWS_CORNERS] {
-    readable $out/spc_$name.lib
-    read_liberty $out/spc_$name.lib
-    set cell [get_lib_cells -quiet spc_$name/spc]
-    if {$cell eq ""} {
-      error "$out/spc_$name.lib holds no cell spc"
+    set lib $out/${cell}_$name.lib
+    readable $lib
+    read_liberty $lib
+    set lib_cell [get_lib_cells -quiet ${cell}_$name/$cell]
+    if {$lib_cell eq ""} {
+      error "$lib holds no cell $cell in library ${cell}_$name"
     }
-    set lib_pins [llength [get_lib_pins -of_objects $cell]]
-    puts "liberty $name: cell spc, $lib_pins pins"
-    readable $out/spc_$name.spef
+    set lib_pins [llength [get_lib_pins -of_objects $lib_cell]]
+    puts "liberty $name: cell $cell, $lib_pins pins"
+    readable $out/${cell}_$name.spef
   }
 
   # The mode SDCs must stand alone for the chip's timer, so no line may read a file or name a
   # path, whether into the sign-off installation, the repository or elsewhere.
   set root [file normalize [setting VIEWS_ROOT]]
   foreach name [setting VIEWS_MODES] {
-    set file $out/spc_$name.sdc
+    set file $out/${cell}_$name.sdc
     readable $file
     set channel [open $file]
     set lines [split [read $channel] "\n"]
@@ -121,11 +124,11 @@ if {$outputs eq "check"} {
   }
   puts "sdc: [llength [setting VIEWS_MODES]] modes, no file read and no path named"
 
-  foreach file {spc.gds spc.v spc_mbist.svf spc_ir.rpt spc_em.rpt} {
+  foreach file [list $cell.gds $cell.v ${cell}_mbist.svf ${cell}_mbist_chain3.svf ${cell}_ir.rpt ${cell}_em.rpt] {
     readable $out/$file
   }
-  if {![catch {exec grep -q sg13g2_fill_ $out/spc.v}]} {
-    error "$out/spc.v still holds fill cells"
+  if {![catch {exec grep -q sg13g2_fill_ $out/$cell.v}]} {
+    error "$out/$cell.v still holds fill cells"
   }
   puts "views: all read back"
   exit 0
@@ -142,7 +145,7 @@ read_def [need VIEWS_DEF]
 
 # netlist without fill
 if {"netlist" in $outputs} {
-  write_verilog -remove_cells $fill_cells $out/spc.v
+  write_verilog -remove_cells $fill_cells $out/$cell.v
 }
 
 # Gate and diffusion areas of every cell pin on each signal pin's net, read from the cell LEFs,
@@ -205,8 +208,8 @@ proc add_pin_antennas {lef cell_lefs} {
 }
 
 if {"lef" in $outputs} {
-  write_abstract_lef -bloat_occupied_layers $out/spc.lef
-  add_pin_antennas $out/spc.lef [need VIEWS_LEFS]
+  write_abstract_lef -bloat_occupied_layers $out/$cell.lef
+  add_pin_antennas $out/$cell.lef [need VIEWS_LEFS]
 }
 
 # parasitics of the corner, as the sign-off run extracted them
@@ -242,7 +245,7 @@ set ::clock_tree_built 1
 # write_timing_model adds the SDC's input driver and output load on top of each arc's own
 # table (20 fF made every output up to 0.095 ns late), so the model's SDC has neither
 if {"grid" in $outputs || "loads" in $outputs} {
-  set model $out/work/spc_func_[setting VIEWS_SESSION].sdc
+  set model $out/work/${cell}_func_[setting VIEWS_SESSION].sdc
   file mkdir [file dirname $model]
   set channel [open $model w]
   puts -nonewline $channel [model_sdc [need VIEWS_SDC]]
@@ -264,13 +267,13 @@ if {"grid" in $outputs || "loads" in $outputs} {
 proc write_model {file data clock} {
   set_input_transition $data $::data_ports
   set_input_transition $clock $::clock_ports
-  write_timing_model -library_name spc_$::corner -cell_name spc $file
+  write_timing_model -library_name ${::cell}_$::corner -cell_name $::cell $file
 }
 
 if {"grid" in $outputs} {
   foreach data [setting VIEWS_DATA_TRANSITIONS] {
     foreach clock [setting VIEWS_TRANSITIONS] {
-      write_model $out/work/spc_${corner}_${data}_$clock.lib $data $clock
+      write_model $out/work/${cell}_${corner}_${data}_$clock.lib $data $clock
     }
   }
 }
@@ -302,10 +305,10 @@ proc output_loads {file} {
 # at each load of its table, without derates as in the writer.
 if {"loads" in $outputs} {
   set first [lindex [setting VIEWS_TRANSITIONS] 0]
-  write_model $out/work/spc_${corner}_loads.lib $first $first
-  set loads [output_loads $out/work/spc_${corner}_loads.lib]
+  write_model $out/work/${cell}_${corner}_loads.lib $first $first
+  set loads [output_loads $out/work/${cell}_${corner}_loads.lib]
   unset_timing_derate
-  set channel [open $out/work/spc_${corner}_loads.tsv w]
+  set channel [open $out/work/${cell}_${corner}_loads.tsv w]
   foreach clock [all_clocks] {
     lassign [$clock waveform] rise fall
     foreach source [get_property $clock sources] {
@@ -347,5 +350,5 @@ if {"loads" in $outputs} {
 if {"sdc" in $outputs} {
   source [need VIEWS_SDC]
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $out/spc_$env(VIEWS_MODE).sdc
+  write_sdc -no_timestamp $out/${cell}_$env(VIEWS_MODE).sdc
 }

@@ -141,18 +141,22 @@ if {$side eq "flat"} {
 
 # the model in a wrapper with the block's own ports
 set netlist [need TIMING_NETLIST]
+if {![info exists env(TIMING_CELL)] || $env(TIMING_CELL) eq ""} {
+  error "TIMING_CELL is not set"
+}
+set cell $env(TIMING_CELL)
 set channel [open $netlist]
 set text [read $channel]
 close $channel
-if {![regexp {module spc \(([^;]*)\);} $text -> names]} {
-  error "$netlist has no module spc"
+if {![regexp "module $cell \\((\[^;\]*)\\);" $text -> names]} {
+  error "$netlist has no module $cell"
 }
-set wrapper "module spc_top ("
+set wrapper "module ${cell}_top ("
 append wrapper [join [lmap name [split $names ","] {string trim $name}] ", "] ");\n"
 foreach {line direction range name} [regexp -all -inline {\n\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $text] {
   append wrapper " $direction $range$name;\n"
 }
-append wrapper " spc u_spc ("
+append wrapper " $cell u_$cell ("
 append wrapper [join [lmap name [split $names ","] {set name [string trim $name]; string cat ".$name" "($name)"}] ", "]
 append wrapper ");\nendmodule\n"
 set channel [open $dir/wrapper.v w]
@@ -164,7 +168,7 @@ foreach lef [need TIMING_LEFS] {
 }
 read_liberty [need TIMING_MODEL]
 read_verilog $dir/wrapper.v
-link_design spc_top
+link_design ${cell}_top
 boundary
 set model [port_slacks]
 
@@ -225,10 +229,12 @@ if {[dict size $model] != [dict size $flat]} {
 
 # an open item of the project's own checks: a row whose key has no colon
 set reason ""
+set open_key [expr {[info exists env(TIMING_KEY)] ? $env(TIMING_KEY) : "liberty-model"}]-$point
 if {[info exists env(TIMING_PENDING)] && [file readable $env(TIMING_PENDING)]} {
   set channel [open $env(TIMING_PENDING)]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp "^liberty-model-$point\\s+(.+)\$" $line -> reason]} {
+    if {[regexp {^(\S+)\s+(.+)$} $line -> found text] && $found eq $open_key} {
+      set reason $text
       break
     }
   }
@@ -238,11 +244,11 @@ set ports [lsort -unique [lmap key [dict keys $flat] {lindex $key 0}]]
 set summary [format "%s: %d ports, %d of %d slacks outside, at most %.3f ns better and %.3f ns worse in the model" \
   $label [llength $ports] $failed [dict size $flat] $optimism $pessimism]
 if {$failed && $reason ne ""} {
-  puts "OPEN $summary (liberty-model-$point: $reason)"
+  puts "OPEN $summary ($open_key: $reason)"
   exit 0
 }
 if {!$failed && $reason ne ""} {
-  puts "FAIL $summary, but liberty-model-$point is still listed as open"
+  puts "FAIL $summary, but $open_key is still listed as open"
   exit 1
 }
 puts "[expr {$failed ? "FAIL" : "PASS"}] $summary"
