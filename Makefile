@@ -184,7 +184,7 @@ VIEW_STEPS_spc := views views-timing
 VIEW_STEPS_spc8 :=
 
 signoff-steps: dense-bench final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
-	$(VIEW_STEPS_$(LEVEL)) bad-inputs
+	$(VIEW_STEPS_$(LEVEL)) $(if $(VIEW_STEPS_$(LEVEL)),views-bad) bad-inputs
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -274,7 +274,7 @@ $(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_full \
-	  $(BUILD)/owncheck $(BUILD)/netsim $(BUILD)/views
+	  $(BUILD)/owncheck $(BUILD)/netsim $(BUILD)/views $(BUILD)/views_bad
 	$(MAKE) --no-print-directory flow-clean
 
 # netlist simulations: scan shift, unknowns after reset, BIST replay

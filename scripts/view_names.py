@@ -3,6 +3,7 @@
 import argparse
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -211,6 +212,77 @@ def check(views, cell, others, corners, modes):
     return 0
 
 
+def replace_once(path, out, old, new):
+    text = path.read_text()
+    if text.count(old) != 1:
+        raise Wrong(f"{path}: '{old.strip()}' found {text.count(old)} times, once expected")
+    out.write_text(text.replace(old, new))
+
+
+# Copies of the views with the other level's name in the GDS, the abstract, the netlist, the slow
+# model and the slow SPEF, and a stray file named after it, beside links to the rest. The check
+# must fail on each of them with its own message.
+def bad(views, cell, others, corners, modes, out):
+    if not others:
+        raise Wrong("no other cell name to break the views with")
+    other = others[0]
+    corner = corners[0]
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for path in views.iterdir():
+        if path.is_file():
+            (out / path.name).symlink_to(path.resolve())
+
+    def broken(name):
+        (out / name).unlink()
+        return out / name
+
+    rename_gds(views / f"{cell}.gds", broken(f"{cell}.gds"), other)
+    rename_spef(views / f"{cell}_{corner}.spef", broken(f"{cell}_{corner}.spef"), other)
+    lef = views / f"{cell}.lef"
+    text = lef.read_text()
+    for keyword in ("MACRO", "FOREIGN", "END"):
+        pattern = rf"^(\s*{keyword}) {re.escape(cell)}\b"
+        if len(re.findall(pattern, text, re.M)) != 1:
+            raise Wrong(f"{lef}: no single {keyword} {cell}")
+        text = re.sub(pattern, rf"\1 {other}", text, flags=re.M)
+    broken(lef.name).write_text(text)
+    replace_once(views / f"{cell}.v", broken(f"{cell}.v"), f"module {cell} (", f"module {other} (")
+    replace_once(views / f"{cell}_{corner}.lib", broken(f"{cell}_{corner}.lib"), f'cell("{cell}")', f'cell("{other}")')
+    shutil.copyfile(lef, out / f"{other}.lef")
+
+    expected = [
+        f"FAIL names gds: top cell {other} in {cell}.gds, {cell} due",
+        f"FAIL names gds: {cell}.gds holds a cell {other}",
+        f"FAIL names lef: macro {other} in {cell}.lef, {cell} due",
+        f"FAIL names lef: foreign cell {other} in {cell}.lef, {cell} due",
+        f"FAIL names netlist: top module {other} in {cell}.v, {cell} due",
+        f"FAIL names netlist: {cell}.v holds a module {other}",
+        f"FAIL names liberty {corner}: cell {other} in {cell}_{corner}.lib, {cell} due",
+        f"FAIL names spef {corner}: design {other} in {cell}_{corner}.spef, {cell} due",
+        f"FAIL names files: {other}.lef is named after {other}",
+    ]
+    print(f"broken copies in {out}, read back:")
+    result = subprocess.run([sys.executable, __file__, "check", "--views", str(out), "--cell", cell,
+                             "--others", " ".join(others), "--corners", " ".join(corners), "--modes", " ".join(modes)],
+                            capture_output=True, text=True)
+    text = result.stdout + result.stderr
+    (out / "check.log").write_text(text)
+    print(text, end="")
+    lines = text.splitlines()
+    missing = [line for line in expected if line not in lines]
+    failures = [line for line in lines if line.startswith("FAIL")]
+    if result.returncode == 0 or missing or len(failures) != len(expected):
+        verdict = (f"WRONG  names check on broken views: exit {result.returncode}, {len(failures)} failures, "
+                   f"{len(expected)} expected, missing {missing}")
+    else:
+        verdict = f"failed as it must  names check on broken views: {len(failures)} of {len(expected)} faults found"
+    (out / "summary.txt").write_text(verdict + "\n")
+    print(verdict)
+    return 0 if verdict.startswith("failed") else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -219,19 +291,24 @@ def main():
         rename.add_argument("--source", required=True, type=Path)
         rename.add_argument("--cell", required=True)
         rename.add_argument("--out", required=True, type=Path)
-    read_back = commands.add_parser("check", help="read every view back and compare the names in it")
-    read_back.add_argument("--views", required=True, type=Path)
-    read_back.add_argument("--cell", required=True)
-    read_back.add_argument("--others", default="", help="cell names of the other levels")
-    read_back.add_argument("--corners", required=True)
-    read_back.add_argument("--modes", required=True)
+    for kind, text in (("check", "read every view back and compare the names in it"),
+                       ("bad", "run the check on broken copies of the views, which it must fail")):
+        read_back = commands.add_parser(kind, help=text)
+        read_back.add_argument("--views", required=True, type=Path)
+        read_back.add_argument("--cell", required=True)
+        read_back.add_argument("--others", default="", help="cell names of the other levels")
+        read_back.add_argument("--corners", required=True)
+        read_back.add_argument("--modes", required=True)
+        if kind == "bad":
+            read_back.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     try:
-        if args.command == "check":
+        if args.command in ("check", "bad"):
             if not args.views.is_dir():
                 raise Wrong(f"{args.views} is not a folder")
-            return check(args.views, args.cell, args.others.split(), args.corners.split(), args.modes.split())
+            names = (args.views, args.cell, args.others.split(), args.corners.split(), args.modes.split())
+            return check(*names) if args.command == "check" else bad(*names, args.out)
         if args.source.resolve() == args.out.resolve():
             raise Wrong(f"{args.out} would overwrite its source")
         {"def": rename_def, "spef": rename_spef, "gds": rename_gds}[args.command](args.source, args.out, args.cell)

@@ -99,6 +99,18 @@ $(STAMPS)/views: final-layout $(STAMPS)/signoff-full $(STAMPS)/supply-em FORCE
 	  $(VIEWS_LIMITS) scripts/views.tcl scripts/views.mk scripts/handoff_reports.py scripts/model_tables.py scripts/view_names.py, \
 	  $(VIEWS_FILES))
 
+# The names are read back from broken copies of the views, which must fail. The copies stay out
+# of the hand-off folder, because they carry the other level's name.
+VIEWS_BAD := $(BUILD)/views_bad
+
+.PHONY: views-bad
+views-bad: $(STAMPS)/views-bad
+
+$(STAMPS)/views-bad: $(STAMPS)/views FORCE
+	$(call stage,$(VIEWS_PYTHON) scripts/view_names.py bad --views $(VIEWS) --cell $(VIEW_CELL) --others "$(VIEW_OTHER_CELLS)" \
+	  --corners "$(VIEWS_CORNER_NAMES)" --modes "$(VIEWS_MODE_NAMES)" --out $(VIEWS_BAD), \
+	  $(VIEWS_FILES) scripts/view_names.py scripts/views.mk,$(VIEWS_BAD)/summary.txt)
+
 # each corner's Liberty model against flat timing of the routed block, on the corner's SPEF, at a
 # light load with ideal edges, at a heavy load with a slow data edge, and the same with a slower
 # clock edge
