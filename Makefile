@@ -179,9 +179,9 @@ signoff-level:
 VIEW_CELL_spc := spc
 VIEW_CELL_spc8 := spc8
 
-# the hand-off views are written for spc alone so far
+# hand-off views of each level
 VIEW_STEPS_spc := views views-timing
-VIEW_STEPS_spc8 :=
+VIEW_STEPS_spc8 := views views-timing
 
 signoff-steps: dense-bench final-layout signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
 	$(VIEW_STEPS_$(LEVEL)) $(if $(VIEW_STEPS_$(LEVEL)),views-bad) bad-inputs
