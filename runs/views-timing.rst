@@ -363,6 +363,9 @@ The hand-off folder
    * - ``spc_ir.rpt``, ``spc_em.rpt``
      - IR and EM reports, worst figure per rail
 
+At level ``spc8`` each file and each name in it carry ``spc8`` in place of
+``spc`` (run record Hand-off views of spc8).
+
 ``build/views/work/`` holds the 36 written models of each corner, the
 table of the output timing and the models' SDCs, and is not part of the
 hand-off.
