@@ -59,7 +59,7 @@ lines.
 | Equivalence, crossings, structure | proved, clean | passed | passed | sign-off |
 | Routed netlist against the RTL | equivalent | equivalent | equivalent | `make equiv-final` |
 | Scan shift, unknowns after reset, BIST replay in SVF, one block and three chained | pass on the final netlist | 8 of 8 chains, 14 of 14 outputs, every macro of every block passes | the same | `make final-netsim` |
-| Liberty models against flat timing, each corner | no more than 0.02 ns optimistic | within 0.004 ns | not built | `make views-timing` |
+| Liberty models against flat timing, each corner | no more than 0.02 ns optimistic | within 0.004 ns | within 0.003 ns (run record Hand-off views of spc8) | `make views-timing` |
 | Own checks on broken inputs | each fails | 10 of 10 fail | 10 of 10 fail | `make bad-inputs` |
 
 ## Closed and open
@@ -74,8 +74,8 @@ the v channel, where release 1.0.1 had none (review case R3, listed in
 project check. Its four surviving mutants are those of `spc`, at the same
 lines, and the proofs that answer them now include the height store at
 eight lanes (run record Mutant proofs). Open: its die area, 5,114,960 um2,
-is not yet in the locked limits, and its hand-off views, which must name the
-cell `spc8`, are not built.
+is not yet in the locked limits. Its hand-off views are built with the cell
+named `spc8`, and every view reads back with that name.
 
 Known limits that are not misses are listed in the run records, such as the
 sign-off's RTL comparison resting 370 (`spc`) and 504 (`spc8`) compare points
@@ -87,11 +87,12 @@ rules left to the chip's fill.
 | Command | What it does |
 |---|---|
 | `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; netlist simulations, the chained BIST replay on the RTL too (12 minutes 39 seconds on commit b937932, with nothing else running) |
-| `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of `spc` and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of both levels and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make dense-bench` | the project's bench of dense cluster windows at the level's lane count |
-| `make views` | the hand-off set of `spc` in `build/spc/views/`: GDS, LEF abstract, netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for the func, shift and bist modes, the BIST vector files for one block and for the chain of three, and the IR and EM reports |
+| `make views` | the hand-off set of the level in `build/LEVEL/views/`, named after its cell (`spc` or `spc8`, set by `VIEW_CELL_LEVEL` in the Makefile): GDS, LEF abstract, netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for the func, shift and bist modes, the BIST vector files for one block and for the chain of three, and the IR and EM reports |
 | `make views-timing` | each Liberty model against flat timing at its corner |
+| `make views-bad` | the read-back of the views' names on broken copies, which must fail |
 | `make mutant-proofs` | the proofs of the surviving mutants, outside CI |
 | `make readme-picture` | the picture above |
 
