@@ -179,12 +179,17 @@ signoff: sram-model
 signoff-level:
 	$(MAKE) --no-print-directory -k signoff-steps
 
-# the hand-off views are written for spc alone so far
-VIEW_STEPS_spc := views views-timing
-VIEW_STEPS_spc8 :=
+# Each level hands off its own cell, since the chip's library may hold both and the two must not
+# share a name. The RTL top stays spc at both levels.
+VIEW_CELL_spc := spc
+VIEW_CELL_spc8 := spc8
 
-signoff-steps: dense-bench final-layout grt-overflow signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power routed-floorplan \
-	$(VIEW_STEPS_$(LEVEL)) bad-inputs
+# hand-off views of each level
+VIEW_STEPS_spc := views views-timing
+VIEW_STEPS_spc8 := views views-timing
+
+signoff-steps: dense-bench final-layout grt-overflow signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power \
+	routed-floorplan $(VIEW_STEPS_$(LEVEL)) $(if $(VIEW_STEPS_$(LEVEL)),views-bad) bad-inputs
 
 final-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
@@ -275,7 +280,7 @@ $(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_full \
-	  $(BUILD)/owncheck $(BUILD)/netsim $(BUILD)/views
+	  $(BUILD)/owncheck $(BUILD)/netsim $(BUILD)/views $(BUILD)/views_bad
 	$(MAKE) --no-print-directory flow-clean
 
 # netlist simulations: scan shift, unknowns after reset, BIST replay
