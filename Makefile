@@ -286,10 +286,11 @@ clean:
 # netlist simulations: scan shift, unknowns after reset, BIST replay
 include tools/netsim.mk
 
-# the README's picture of the routed design with its wires, reduced to a small palette image
+# the picture of the level's routed design with its wires, reduced to a small palette image, for the
+# README (spc8) and the physical plan (both)
 readme-picture: final-layout
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(FINAL_DEF) PICTURE_WIRES=1 PICTURE_PNG=$(BUILD)/layout_full.png
-	convert $(BUILD)/layout_full.png -resize 640x -colors 32 PNG8:doc/layout.png
+	convert $(BUILD)/layout_full.png -resize 640x -colors 32 PNG8:doc/layout_$(LEVEL).png
 
 # hand-off views: GDS, netlist, SPEF and Liberty by corner, SDC by mode, LEF abstract
 include scripts/views.mk

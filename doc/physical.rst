@@ -7,6 +7,13 @@ and the logic in the southern half. The clock enters at the south-west
 corner. The outline is 2,566.2 x 1,833 um, derived at RTL freeze from the
 routed cell area of the first full pass at 52% utilization and 1.4:1.
 
+.. figure:: layout_spc.png
+   :width: 640
+
+   Routed layout of ``spc`` (four lanes), run spc-gather on the layout of
+   commit b937932: the banks in four rows at the north, the queue in the
+   south-west, TopMetal1 straps upright.
+
 Sizes
 -----
 
@@ -265,6 +272,12 @@ The level ``spc8`` is the same design at ``LANES`` = 8, with the floor of
 over the shared ``flow/config.mk``, and every script that builds the
 floorplan, the grid, the scan chains and the clock and reset trees is the
 one ``spc`` uses, finding its objects by query.
+
+.. figure:: layout_spc8.png
+   :width: 640
+
+   Routed layout of ``spc8`` (eight lanes), run spc8-closure on the layout
+   of commit b937932, with the east strip of rows beside the east column.
 
 The outline was derived from the first full pass at eight lanes, with scan,
 the clock tree and the reset trees in, routed on a provisional outline of

@@ -13,7 +13,7 @@ three times. Two levels build from this checkout, both with the top module
 | `spc` | 4 | one every 16 cycles, 8.3 M/s | 46,371 | 2,566.2 x 1,833 um |
 | `spc8` | 8, the plan's count | one every 8 cycles, 16.7 M/s | 56,025 | 2,676.00 x 1,911.42 um |
 
-![Routed layout of spc: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between, TopMetal1 straps upright](doc/layout.png)
+![Routed layout of spc8: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between, TopMetal1 straps upright](doc/layout_spc8.png)
 
 ## Releases and the current figures
 
