@@ -525,12 +525,22 @@ one.
    :start-after: .. begin bist chain copy
    :end-before: .. end bist chain copy
 
-Because the offsets carry a TDO of their own, each scan with a TDO also
-checks the captured bits of the blocks in BYPASS. An instruction offset one
-to three bits off therefore fails at its first scan. One that is a whole
-instruction register short is not seen there, because every register
-captures the same 0001. The three runs overlap, and the wait counts from
-the last start. A block's BIST run draws less power than its peak workload
+Before any start the sequence writes a signature into each block's
+MBIST_CTRL through the whole chain with no offsets (5A00, 5A01 and 5A02 in
+blocks 0, 1 and 2, start bit clear) and reads the three back. Each start
+reads its own block's signature under its offsets before it writes BFFF,
+and each check reads BFFF back from the block that it addresses and writes
+the signature again. A last scan through the whole chain expects the three
+signatures in their blocks and leaves 3FFF in every MBIST_CTRL (all macros
+selected, no start). A header or trailer one register short or long then
+reads or writes another block's register and fails at that scan or a later
+one. The one exception is an instruction header one register short while
+the blocks that it covers hold BYPASS: the instruction register nearest
+``tdo`` keeps its captured 0001, which also selects BYPASS, so the chain
+behaves as with the right header. The TAPs have no identification
+register, so a consistent renumbering of the blocks is not seen either.
+
+The three runs overlap, and the wait counts from the last start. A block's BIST run draws less power than its peak workload
 (``make bist-power``), so three overlapping runs draw less than three
 blocks at peak.
 
@@ -542,8 +552,10 @@ its own phase and its own ``rst_n``, and with the rings chained too, and
 second time with read data bit 5 of macro 3
 (``u_front.u_banks.g_layer[0].g_region[3]``) stuck at 1, in block 1 alone
 for the chain. It must then fail at that block's MBIST_STATUS compare and
-at no other statement, with fail bit 3 the only fail bit set in any block. The player changes ``trst_n`` on a falling
-edge of ``tck`` and starts the next statement on the falling edge after it,
+at no other statement, with fail bit 3 the only fail bit set in any block. Each replay then runs
+on two copies of the sequence written by ``tests/netlist/svf_offsets.py``,
+with every offset one register short and one register long, and must see
+both fail. The player changes ``trst_n`` on a falling edge of ``tck`` and starts the next statement on the falling edge after it,
 so it plays one cycle more than the count above for each TRST statement.
 The replays run without timing, so the ``tdo`` to ``tdi`` path between
 blocks rests on each block's output budget.
