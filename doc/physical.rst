@@ -135,8 +135,8 @@ Reset distribution
 
 Each reset port passes a two-stage synchronizer and a test-mode mux, which
 stand at the south edge near the middle, about 350 um west of the reset
-pins. The core reset ``rst_n`` reaches 8,225 reset pins, every register of
-the core, and ``trst_n`` the 134 of the TAP. ``ring_rst_n`` reaches only the
+pins. The core reset ``rst_n`` reaches every register of the core (8,225
+reset pins in release 1.0.1), and ``trst_n`` the 134 of the TAP. ``ring_rst_n`` reaches only the
 ring's request and acknowledge registers (four pins beside its synchronizer),
 because the ring's shift register keeps its contents through reset, so it
 needs no tree.
@@ -150,9 +150,10 @@ across the longer side of the group's box, and a group that reaches over a
 macro or spans more than 200 um is halved again. Each group's buffer stands
 at the group's centre, or on the nearest member where the centre lies on a
 macro. The buffers are then grouped the same way, level by level, and the
-last buffer stands beside the mux. The core tree has 1,122 leaves and 141,
-18, 3 and 1 buffers on the levels above them, and the TAP's tree 17, 3
-and 1.
+last buffer stands beside the mux. In release 1.0.1 the core tree had
+1,122 leaves and 141, 18, 3 and 1 buffers on the levels above them, and the
+TAP's tree 17, 3 and 1. The reset tables of the integration notes give each
+level's trees as built.
 
 A buffer is the weakest that covers the half perimeter of its group: an
 sg13g2_buf_4 up to 150 um, an sg13g2_buf_8 up to 400 um, and an
@@ -242,27 +243,18 @@ their own.
 
 Insertion delay and skew of ``clk`` are taken from the pin to every register
 and to the macros' clock pins, with the early and late derates of the
-constraints, by ``make clock-tree`` on the whole sign-off run's extraction
-of the layout of release 1.0.1 (commit 3fe644e). The func, shift and bist
-modes give the same figures. The insertion delay is limited to 3.0 ns and the skew to
-0.6 ns.
+constraints, by ``make clock-tree`` on the whole sign-off run's extraction.
+The func, shift and bist modes give the same figures. The insertion delay
+is limited to 3.0 ns and the skew to 0.6 ns. The tables are generated for
+both levels, and each names its run.
 
-.. list-table:: Insertion and skew of clk
-   :header-rows: 1
-   :widths: 16 28 20
+.. include:: integration_tables_spc.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
 
-   * - Corner
-     - Insertion (ns)
-     - Skew (ns)
-   * - slow
-     - 1.839 to 2.289
-     - 0.450
-   * - typical
-     - 1.173 to 1.475
-     - 0.302
-   * - fast
-     - 0.793 to 1.007
-     - 0.214
+.. include:: integration_tables_spc8.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
 
 Eight lanes
 -----------
