@@ -2,7 +2,7 @@
 NETSIM_NETLIST ?= $(GRT_NETLIST)
 # the stage that writes the netlist; empty to take the netlist as it is
 NETSIM_AFTER ?= $(STAMPS)/equiv-flow
-NETSIM_DIR ?= build/netsim
+NETSIM_DIR ?= $(BUILD)/netsim
 NETSIM_THREADS ?= $(THREADS)
 # the flow's chain report, such as $(FLOW_LOGS)/3_1_place_gp_skip_io.log, to check the traced lengths against
 NETSIM_CHAIN_LOG ?=
