@@ -58,3 +58,5 @@ t1-channel-keepout,2026-12-26,"d74246b, soft keep-out over both channels' middle
 t4-spc-grid,2026-12-26,"d74246b, spc's middle and east columns on the router's grid",route,0.62,0.00,,0,0,1058000,52.2,"spc: no overflow at the last route, utilization over 52%; skew 0.426 ns on the router's extraction; not kept"
 t5-spc-strong-tree,2026-12-26,"d74246b, tree of sg13g2_buf_4, _8 and _16 only",route,0.83,0.00,,0,0,1060000,52.2,"spc: no overflow at the last route, utilization over 52%; skew 0.365 ns; not kept"
 e1-spc8-strong-tree,2026-12-26,"d74246b, tree of sg13g2_buf_4, _8 and _16 only",route,0.344,0.00,0.039,0,0,1222000,51.2,"spc8: no overflow, insertion 0.41 ns lower, skew 0.489 against 0.514 ns on the router's extraction; sign-off setup and hold from --only slack; not kept, 0.14 ns of setup lost"
+release-1.1-spc,2026-12-26,9e2cb04,sign-off,0.911,0.00,0.059,2,0,1045142,51.9,"clean checkout, make signoff --record with the extra DRC rules and then --release: SIGNOFF PASS both, every own check passed, 11 of 11 broken inputs failed; layout byte for byte that of run spc-gather; open: 2 edges over at the last global route (R3)"
+release-1.1-spc8,2026-12-26,9e2cb04,sign-off,0.482,0.00,0.054,1,0,1228775,51.3,"clean checkout, make signoff --record with the extra DRC rules and then --release: SIGNOFF PASS both, every own check passed, 11 of 11 broken inputs failed, views named spc8; layout byte for byte that of run spc8-closure; open: 1 edge over at the last global route (R3)"

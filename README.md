@@ -15,21 +15,20 @@ three times. Two levels build from this checkout, both with the top module
 
 ![Routed layout of spc8: the twelve cluster banks in four rows at the north, the queue macros in the south-west, the logic between, TopMetal1 straps upright](doc/layout_spc8.png)
 
-## Releases and the current figures
+## Release 1.1 and its figures
 
-Release 1.0.1 (commit 3fe644e) is the last release: `spc` at four lanes,
-signed off with nothing open (run record Release 1.0.1). Since then both
-levels build from this checkout, and the gather ends a layer's reads once it
-has kept eight clusters (design review D1), which changed the four-lane
-netlist. Both levels were then laid out and signed off whole, each with
-`make signoff-level LEVEL=... SIGNOFF_ARGS=--record`, the kit's extra DRC
-rules included: `spc` in run spc-gather and `spc8` in run spc8-closure, both
-on the layout of commit b937932 and last run whole on commit 731c801, which
-added the open item below and a stronger broken input. Each gave SIGNOFF
-PASS, and every project check passed, each also failing on its broken input
-(10 of 10 for each level). These two runs give every figure below. The run records Gather read limit, Weak buffer on the
-worst setup path, Outline of spc8 and Closure of spc8 give their report
-lines.
+Release 1.1 is commit 9e2cb04, both levels. From a clean checkout of that
+commit, `make signoff SIGNOFF_ARGS=--record` built both levels side by side
+from the sources to GDS and their hand-off views in 77 minutes, with the
+kit's extra DRC rules in the sign-off. Each level gave SIGNOFF PASS, every
+project check passed, and each check failed on its broken input (11 of 11
+for each level). `signoff run signoff/spc.toml --release` and `signoff run
+signoff/spc8.toml --release` then passed on the same checkout. Both levels
+keep one open item of their own, below. The layouts are those of commit
+b937932, rebuilt byte for byte, so the figures equal those of runs
+spc-gather and spc8-closure. Run record Release 1.1 gives the report lines.
+The commits after 9e2cb04 change documents, the layout pictures' make
+target and the folder of CI's netlist simulations, and no input of a build.
 
 | Target | Specification | `spc` | `spc8` | Check |
 |---|---|---|---|---|
@@ -48,7 +47,7 @@ lines.
 | Register ring free after `ring_update` (R15, R18), one and eight clusters in window | by the 40th `ring_clk` edge | 18, 21 | 18, 19 | bench `test=ring_wait` |
 | Cells at synthesis | 62,000 at most | 46,371 | 56,025 | sign-off (size) |
 | Outline, utilization | 1.4:1, 51% to 52% routed | 2,566.2 x 1,833 um, 51.9% | 2,676.00 x 1,911.42 um, 51.3% | `make routed-floorplan` |
-| Global-route overflow in the bank strips (R3) | none | 2 gcells of 1 track on Metal1, open | none | flow, last global route |
+| Global-route overflow after the last route (R3) | none | 2 edges, 1 track each, open | 1 edge, 1 track, open | `make grt-overflow` |
 | DRC with the kit's extra rules, LVS, antennas, router | no marker, match, none | 0, passed, 0, 0 | 0, passed, 0, 0 | sign-off |
 | Static IR drop at 1.25 times peak power | 2% | 0.581% VDD, 0.625% VSS | 0.807% VDD, 0.795% VSS | sign-off |
 | Supply EM at peak power | 35% of the DC limit | 29.1% VDD, 17.5% VSS (Metal1); vias 9.3%, 10.4% | 28.4% VDD, 23.0% VSS (Metal1); vias 10.2%, 11.3% | `make supply-em` |
@@ -58,24 +57,33 @@ lines.
 | Bench, gate level, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; pass; 99.45% and 94.59%; 28 of 30 and 18 of 20 | 12 of 12 runs; pass; 99.27% and 94.37%; 28 of 30 and 18 of 20 | sign-off |
 | Equivalence, crossings, structure | proved, clean | passed | passed | sign-off |
 | Routed netlist against the RTL | equivalent | equivalent | equivalent | `make equiv-final` |
-| Scan shift, unknowns after reset, BIST replay in SVF, one block and three chained | pass on the final netlist | 8 of 8 chains, 14 of 14 outputs, every macro of every block passes | the same | `make final-netsim` |
+| Scan shift, unknowns after reset, BIST replay in SVF, one block and three chained | pass on the final netlist | 8 of 8 chains, 14 of 14 outputs, every macro of every block passes; the chain fails with its offsets one register short or long | the same | `make final-netsim` |
 | Liberty models against flat timing, each corner | no more than 0.02 ns optimistic | within 0.004 ns | within 0.003 ns (run record Hand-off views of spc8) | `make views-timing` |
-| Own checks on broken inputs | each fails | 10 of 10 fail | 10 of 10 fail | `make bad-inputs` |
+| Hand-off views named after the cell | `spc`, `spc8` | 18 names in 14 views read back; 9 of 9 broken names fail | the same | `make views`, `make views-bad` |
+| Own checks on broken inputs | each fails | 11 of 11 fail | 11 of 11 fail | `make bad-inputs` |
 
 ## Closed and open
 
-`spc`: closed as release 1.0.1 was, with the gather's read limit, the
-dense-window bench and its sign-off again. Open: the last global route keeps
-one track of Metal1 overflow in two routing cells at the west gap's mouth of
-the v channel, where release 1.0.1 had none (review case R3, listed in
-`signoff/pending`). The router is clean there.
+`spc`: signed off again in release 1.1 with the gather's read limit and the
+dense-window bench. Its hand-off views and the chained BIST sequence, which
+now tells the three blocks apart, are closed. Open: the last global route
+leaves two gcell edges one track over capacity at the v channel's mouths on
+the west gap, where release 1.0.1 had none (review case R3, row
+`spc/grt-overflow` in `signoff/pending`). Three layouts that removed it
+routed at 52.2%, over the 52% bar, or moved the overflow into the gaps (run
+record Bank strip overflow after the gather change). The detailed router is
+clean there.
 
-`spc8`: laid out on its fixed outline and closed: SIGNOFF PASS with every
-project check. Its four surviving mutants are those of `spc`, at the same
-lines, and the proofs that answer them now include the height store at
-eight lanes (run record Mutant proofs). Open: its die area, 5,114,960 um2,
-is not yet in the locked limits. Its hand-off views are built with the cell
-named `spc8`, and every view reads back with that name.
+`spc8`: first released in 1.1, on its fixed outline, whose die area now
+stands in the locked limits, with its hand-off views named `spc8`. Its four
+surviving mutants are those of `spc`, at the same lines, and the proofs that
+answer them include the height store at eight lanes (run record Mutant
+proofs). Its clock skew of 0.553 ns at the slow corner stays 0.047 ns inside
+the limit. A stronger tree lowered it by 0.025 ns but cost 0.14 ns of setup
+slack (run record Clock tree, section Skew of spc8). Open: the last global
+route leaves one gcell edge one track over capacity beside the middle
+column's east edge (review case R3, row `spc8/grt-overflow`), which the
+closure record had missed. The detailed router is clean there.
 
 Known limits that are not misses are listed in the run records, such as the
 sign-off's RTL comparison resting 370 (`spc`) and 504 (`spc8`) compare points
@@ -87,7 +95,7 @@ rules left to the chip's fill.
 | Command | What it does |
 |---|---|
 | `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; netlist simulations, the chained BIST replay on the RTL too (12 minutes 39 seconds on commit b937932, with nothing else running) |
-| `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of both levels and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of both levels and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (77 minutes for release 1.1) |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make dense-bench` | the project's bench of dense cluster windows at the level's lane count |
 | `make views` | the hand-off set of the level in `build/LEVEL/views/`, named after its cell (`spc` or `spc8`, set by `VIEW_CELL_LEVEL` in the Makefile): GDS, LEF abstract, netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for the func, shift and bist modes, the BIST vector files for one block and for the chain of three, and the IR and EM reports |
@@ -95,7 +103,7 @@ rules left to the chip's fill.
 | `make views-bad` | the read-back of the views' names on broken copies, which must fail |
 | `make mutant-proofs` | the proofs of the surviving mutants, outside CI |
 | `make integration-tables RUN=... COMMIT=...` | the integration notes' tables of both levels from their builds as they stand, outside CI; `RUN_spc` and `RUN_spc8` name the levels' runs where they differ |
-| `make readme-picture` | the picture above |
+| `make readme-picture` | the level's layout picture, `doc/layout_LEVEL.png`; the README shows that of `spc8` |
 
 Each stage reruns only when the content of its inputs changes, and a change
 to a flow script that both levels share rebuilds both. The project needs the
