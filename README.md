@@ -27,8 +27,9 @@ signoff/spc8.toml --release` then passed on the same checkout. Both levels
 keep one open item of their own, below. The layouts are those of commit
 b937932, rebuilt byte for byte, so the figures equal those of runs
 spc-gather and spc8-closure. Run record Release 1.1 gives the report lines.
-The commits after 9e2cb04 change documents, the layout pictures' make
-target and the folder of CI's netlist simulations, and no input of a build.
+The commits after 9e2cb04 change documents, the tools list, the layout
+pictures' make target and the folder of CI's netlist simulations, and no
+input of the layouts or of the sign-off runs.
 
 | Target | Specification | `spc` | `spc8` | Check |
 |---|---|---|---|---|
