@@ -95,7 +95,7 @@ rules left to the chip's fill.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; netlist simulations, the chained BIST replay on the RTL too (12 minutes 39 seconds on commit b937932, with nothing else running) |
+| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; the overflow check of the last global route; netlist simulations, the chained BIST replay on the RTL too, each with its short and long offsets (12 minutes 55 seconds on commit 4c7bf5e, with nothing else running) |
 | `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of both levels and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (77 minutes for release 1.1) |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make dense-bench` | the project's bench of dense cluster windows at the level's lane count |
