@@ -88,8 +88,12 @@ closure record had missed. The detailed router is clean there.
 
 Known limits that are not misses are listed in the run records, such as the
 sign-off's RTL comparison resting 370 (`spc`) and 504 (`spc8`) compare points
-on random cycles, which `make equiv-final` proves in full, and the density
-rules left to the chip's fill.
+on random cycles, which `make equiv-final` proves in full, the density rules
+left to the chip's fill, and the chained BIST sequence, which cannot see an
+instruction header one register short while the blocks that it covers hold
+BYPASS, nor a consistent renumbering of the three blocks. The routed
+utilization of `spc` is 51.9% against the 52% bar, and each of three layout
+changes tried this release routed at 52.1% to 52.2%.
 
 ## Building
 
