@@ -25,6 +25,7 @@ export BANK_U_PATTERN   = g_layer\\?\[0\\?\]\.g_region\\?\[(\d+)
 export BANK_V_PATTERN   = g_layer\\?\[1\\?\]\.g_region\\?\[(\d+)
 export QUEUE_PATTERN    = u_queue\.g_macro\\?\[(\d+)
 export TAP_NAME         = u_tap
+export CONVERT_PREFIX   = u_front.u_convert.
 export SYNC_FIRST_STAGE = stage1
 
 # floorplan; the outline and the column gaps are the level's
@@ -32,6 +33,9 @@ export BANK_CHANNEL_WIDTH = 160
 export BANK_SIDE_PASSAGE  = 30
 export BANK_LOGIC_DEPTH   = 40
 export CLOCK_CORRIDOR_WIDTH = 24
+# conversion lanes: width of their fence, and the share of it that their cells fill at synthesis
+export CONVERT_FENCE_WIDTH   = 420
+export CONVERT_FENCE_DENSITY = 0.4
 # Bank pin edges sit 0.3 um inside a gcell of the router (7.2 um, 15 Metal2 tracks, from the
 # die's origin). Any more would leave a sliver row above the u banks.
 export ROUTE_GCELL    = 7.2

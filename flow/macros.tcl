@@ -215,6 +215,30 @@ foreach {layer entries} [list u $banks_u v $banks_v] {
   }
 }
 
+# The conversion lanes are fenced under the middle column's south row, east of the gather. The
+# placer does not see the bank rows as walls either, and it put u conversion lanes in the v
+# channel, whose heights to the pair lanes then ran round the south v row through the channel's
+# mouths. The fence is sized for the lanes' cells at the given density.
+set convert [odb::dbRegion_create $block fence_convert]
+set group [odb::dbGroup_create $convert fence_convert]
+set convert_area 0
+foreach cell [$block getInsts] {
+  if {[string first $::env(CONVERT_PREFIX) [string map {\\ {}} [$cell getName]]] == 0} {
+    $group addInst $cell
+    set master [$cell getMaster]
+    set convert_area [expr {$convert_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set convert_x0 [lindex $column_x 1]
+set convert_x1 [snap [expr {$convert_x0 + round($::env(CONVERT_FENCE_WIDTH) * $dbu)}] $core_x0 $site_width]
+set convert_rows [expr {int(ceil($convert_area / $::env(CONVERT_FENCE_DENSITY) / ($convert_x1 - $convert_x0) / $row_height))}]
+set convert_y1 [snap $v_south $core_y0 $row_height]
+set convert_y0 [expr {$convert_y1 - $convert_rows * $row_height}]
+odb::dbBox_create $convert $convert_x0 $convert_y0 $convert_x1 $convert_y1
+puts [format "fence_convert: %d cells, %.0f um2, in %.1f x %.1f um" [llength [$group getInsts]] \
+  [expr {$convert_area / $dbu / $dbu}] [expr {($convert_x1 - $convert_x0) / double($dbu)}] \
+  [expr {($convert_y1 - $convert_y0) / double($dbu)}]]
+
 # clock root corridor west of the queue, kept for wires
 odb::dbBlockage_create $block $core_x0 $core_y0 [expr {$core_x0 + $corridor}] $queue_top
 

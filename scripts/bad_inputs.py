@@ -72,6 +72,27 @@ def fewer_cells(text):
     return re.sub(r"\( (\S+) \S+ \) ?", lambda pin: "" if pin.group(1) in names else pin.group(0), text)
 
 
+def convert_cell_north(text):
+    # the first cell of a conversion lane goes to the v channel, 60 um above the south v row
+    bank = re.search(r"^    - \S*g_layer\\\[1\\\]\.g_region\\\[1\\\]\.u_bank\.u_macro \S+ \+ \w+ \( (\d+) (\d+) \) FS ;$", text, re.M)
+    cell = re.search(r"^(    - u_front\.u_convert\.\S+ \S+ \+ PLACED \( )(\d+) (\d+)( \) \w+ ;)$", text, re.M)
+    if not bank or not cell:
+        raise Broken("no south v bank or no placed conversion cell")
+    y = int(bank.group(2)) + 136970 + 60000
+    return text.replace(cell.group(0), f"{cell.group(1)}{cell.group(2)} {y}{cell.group(4)}", 1)
+
+
+def strap_in_pin_row(text):
+    # a metal5 strap of the core grid through the gcell row of the south v row's pin edge
+    bank = re.search(r"^    - \S*g_layer\\\[1\\\]\.g_region\\\[1\\\]\.u_bank\.u_macro \S+ \+ \w+ \( (\d+) (\d+) \) FS ;$", text, re.M)
+    head = re.search(r"^    - VDD .*\n      \+ ROUTED [^\n]*\n", text, re.M)
+    if not bank or not head:
+        raise Broken("no south v bank or no routed VDD special net")
+    y = (int(bank.group(2)) + 136970) // 7200 * 7200 + 3600
+    line = f"      NEW Metal5 1200 + SHAPE STRIPE ( 500000 {y} ) ( 700000 {y} )\n"
+    return text.replace(head.group(0), head.group(0) + line, 1)
+
+
 def weak_clock_buffer(text):
     # Below the end of the trunk of clk, the first net that feeds two or more tree cells has its
     # strongest one made the weakest of its kind, which delays that part of the tree against the
@@ -212,6 +233,10 @@ def main():
          floorplan("utilization"), {}, [r"^FAIL utilization 5[2-9]\.\d%"]),
         ("utilization-low", lambda: edit(args.layout, out / "utilization_low.def", fewer_cells),
          floorplan("utilization_low", 1), {}, [r"^FAIL utilization (50|4\d)\.\d% on the routed layout, at least 51%"]),
+        ("convert-fence", lambda: edit(args.layout, out / "convert.def", convert_cell_north),
+         floorplan("convert"), {}, [r"^FAIL conversion lanes fenced .*: \d+ cells, 1 outside$"]),
+        ("strap-rows", lambda: edit(args.layout, out / "straps.def", strap_in_pin_row),
+         floorplan("straps"), {}, [r"^FAIL 1 of \d+ metal5 core straps in the 4 gcell rows"]),
         ("clock-tree", lambda: edit(args.layout, out / "tree.def", weak_clock_buffer),
          ["scripts/clock_tree_run.sh", str(out / "tree.def"), str(out / "tree")], tree_env,
          [r"^FAIL slow func clk: .*limits 3\.0 and 0\.6 ns$"]),

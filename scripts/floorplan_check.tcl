@@ -386,7 +386,7 @@ set fenced 0
 set outside 0
 foreach fence [$block getRegions] {
   set boxes [$fence getBoundaries]
-  if {![string match fence_* [$fence getName]] || [llength $boxes] != 1} {
+  if {![string match {fence_[uv][0-9]*} [$fence getName]] || [llength $boxes] != 1} {
     continue
   }
   set box [lindex $boxes 0]
@@ -405,6 +405,64 @@ foreach fence [$block getRegions] {
 }
 check [expr {$fences == 12 && $fenced > 0 && $outside == 0}] \
   "$fences bank fences [setting BANK_LOGIC_DEPTH] um deep, $fenced cells in them, $outside outside"
+
+# conversion lanes: fenced below the south v row, from the middle column's west edge
+set convert_region [$block findRegion fence_convert]
+set convert_cells 0
+set convert_outside 0
+set convert_placed 0
+if {$convert_region ne "NULL" && [llength [$convert_region getBoundaries]] == 1} {
+  set box [lindex [$convert_region getBoundaries] 0]
+  set middle [lindex [lsort -integer -index 1 [dict get $rows {v 1}]] 1]
+  set convert_placed [expr {[$box yMax] <= [lindex $middle 2] && [lindex $middle 2] - [$box yMax] < $row_height
+    && [$box xMin] == [lindex $middle 1]}]
+  foreach inst [$block getInsts] {
+    if {[string first [setting CONVERT_PREFIX] [string map {\\ {}} [$inst getName]]] != 0} {
+      continue
+    }
+    incr convert_cells
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+      incr convert_outside
+    }
+  }
+}
+check [expr {$convert_placed && $convert_cells > 0 && $convert_outside == 0}] \
+  "conversion lanes fenced below the middle column's south v row: $convert_cells cells, $convert_outside outside"
+
+# metal5 straps of the core grid clear of the gcell rows that hold the banks' pins
+set pin_rows {}
+foreach bank $banks {
+  set inst [lindex $bank 2]
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+  lappend pin_rows [expr {($edge / $gcell) * $gcell}]
+}
+set pin_rows [lsort -unique -integer $pin_rows]
+set metal5 [$tech findLayer Metal5]
+set straps 0
+set in_pin_rows 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $metal5 || [$wire getDX] < [$wire getDY]
+          || [$wire getDY] != round(1.2 * $dbu)} {
+        continue
+      }
+      incr straps
+      foreach row $pin_rows {
+        if {[$wire yMin] < $row + $gcell && [$wire yMax] > $row} {
+          incr in_pin_rows
+        }
+      }
+    }
+  }
+}
+check [expr {$straps > 0 && $in_pin_rows == 0}] \
+  "$in_pin_rows of $straps metal5 core straps in the [llength $pin_rows] gcell rows of the banks' pin edges"
 
 # queue: side by side in the south-west, pins facing north
 set queue [lsort -integer -index 0 $queue]
