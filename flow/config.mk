@@ -93,7 +93,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER     = Metal1
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # finish
 # Widest fill first. Every fill cell carries an N+ Activ block against its substrate tie, and with
