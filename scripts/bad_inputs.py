@@ -93,10 +93,11 @@ def strap_in_pin_row(text):
     return text.replace(head.group(0), head.group(0) + line, 1)
 
 
-def weak_clock_buffer(text):
+def slow_clock_buffer(text):
     # Below the end of the trunk of clk, the first net that feeds two or more tree cells has its
-    # strongest one made the weakest of its kind, which delays that part of the tree against the
-    # rest. A cell alone on its net would delay the whole tree and leave the skew as it was.
+    # strongest buffer made a delay cell, which delays that part of the tree against the rest. A
+    # cell alone on its net would delay the whole tree and leave the skew as it was. The weakest
+    # buffer in its place raised the skew of spc8 only to 0.595 ns.
     nets = {net.group(1): net.group(2) for net in re.finditer(r"^    - (\S+) ((?:\( \S+ \S+ \) )+)", text, re.M)}
 
     def loads(net):
@@ -124,9 +125,11 @@ def weak_clock_buffer(text):
         net = output(re.match(r"^    - (\S+)", cells[0].group(0)).group(1))
     else:
         raise Broken("no branch of the tree below clknet_1_0_0_clk")
-    cell = max(cells, key=lambda match: int(match.group(3)))
-    weakest = f"sg13g2_{cell.group(2)}_1"
-    return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), weakest), "DEF")
+    buffers = [cell for cell in cells if cell.group(2) == "buf"]
+    if not buffers:
+        raise Broken(f"no buffer on {net}")
+    cell = max(buffers, key=lambda match: int(match.group(3)))
+    return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), "sg13g2_dlygate4sd3_1"), "DEF")
 
 
 def trunk_without_rule(text):
@@ -237,7 +240,7 @@ def main():
          floorplan("convert"), {}, [r"^FAIL conversion lanes fenced .*: \d+ cells, 1 outside$"]),
         ("strap-rows", lambda: edit(args.layout, out / "straps.def", strap_in_pin_row),
          floorplan("straps"), {}, [r"^FAIL 1 of \d+ metal5 core straps in the 4 gcell rows"]),
-        ("clock-tree", lambda: edit(args.layout, out / "tree.def", weak_clock_buffer),
+        ("clock-tree", lambda: edit(args.layout, out / "tree.def", slow_clock_buffer),
          ["scripts/clock_tree_run.sh", str(out / "tree.def"), str(out / "tree")], tree_env,
          [r"^FAIL slow func clk: .*limits 3\.0 and 0\.6 ns$"]),
         ("clock-trunk", lambda: edit(args.layout, out / "trunk.def", trunk_without_rule),
