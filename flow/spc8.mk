@@ -7,3 +7,7 @@ export BANK_EAST_GAP = 150
 export BANK_CORNER_CLEARANCE = 2.0
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# The conversion lanes' gated clocks end in sg13g2_buf_4 leaves, which stood side by side in their
+# fence and loaded one VSS rail to 35.6% of the EM limit, so those are spread as well.
+export CLOCK_SPREAD_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
