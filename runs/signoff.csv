@@ -4,37 +4,37 @@ spc,bench_lanes,4
 spc,bench_latency_cycles,44
 spc,bench_power_from_ns,25627.5
 spc,bench_power_to_ns,54427.5
-spc,cell_area_um2,1.04514e+06
+spc,cell_area_um2,1.04029e+06
 spc,core_area_um2,4.60969e+06
 spc,die_area_um2,4.70384e+06
 spc,excepted_endpoints,20082
 spc,exceptions,22
-spc,hold_slack_ns,0.059328
+spc,hold_slack_ns,0.039716
 spc,lane_cycles_per_candidate,64
 spc,latency_beyond_pairing_cycles,28
 spc,max_delays_ns,7.5
 spc,period_ns,7.5
-spc,power_mw,61.2971
-spc,setup_slack_ns,0.911474
+spc,power_mw,62.7431
+spc,setup_slack_ns,0.188404
 spc,synth_cells,46371
 spc,timed_endpoints,84189
-spc,wire_length_um,3.8753e+06
+spc,wire_length_um,3.93433e+06
 spc8,bench_candidate_interval_cycles,8
 spc8,bench_lanes,8
 spc8,bench_latency_cycles,36
 spc8,bench_power_from_ns,23227.5
 spc8,bench_power_to_ns,37627.5
 spc8,candidates_per_us,16.6667
-spc8,cell_area_um2,1.22878e+06
+spc8,cell_area_um2,1.23124e+06
 spc8,core_area_um2,5.01954e+06
 spc8,die_area_um2,5.11496e+06
 spc8,excepted_endpoints,22062
 spc8,exceptions,22
-spc8,hold_slack_ns,0.053617
+spc8,hold_slack_ns,0.031303
 spc8,max_delays_ns,7.5
 spc8,period_ns,7.5
-spc8,power_mw,85.9456
-spc8,setup_slack_ns,0.4824
+spc8,power_mw,84.8553
+spc8,setup_slack_ns,0.442943
 spc8,synth_cells,56025
 spc8,timed_endpoints,93123
-spc8,wire_length_um,4.60588e+06
+spc8,wire_length_um,4.51215e+06
