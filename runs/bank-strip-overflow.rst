@@ -114,20 +114,143 @@ at 52.2%, over the bar. Every change tried to ``spc``'s layout moved the
 clock tree and the timing repair after it, and the repair rebuilt more
 logic than in run spc-gather.
 
+Cause in the placement
+----------------------
+
+A count of the placed cells of each module by part of the floor showed what
+the guides had only hinted at. One of the two u conversion lanes of
+``spc`` (``u_front.u_convert.g_layer[0].g_lane[0]``, 1,244 of its 1,268
+cells) stood in the v channel above the middle column, and at ``spc8`` both
+u conversion lanes did (2,051 of 2,541 cells). The v lanes and the other u
+lane stood south of the banks. The placer does not see the south v row as
+a wall: between a lane in the channel and the lanes and pair lanes south of
+the row it counts about 240 um, while their wires run round the row
+through a gap, 700 um or more, with repair buffers strung along them.
+Those are the conversion nets and repair buffers that the guides showed at
+the mouths. The last route of run spc-gather held 325 nets between cells
+in the v channel and cells south of the v rows, and release 1.0.1's held
+365, 108 of them the conversion lane's, so the lane stood there before the
+gather change too and the mouths were as near their capacity.
+
+At ``spc8`` the gcell row along the south v row's pin edge also held a pair
+of core Metal5 straps, VDD at 1,146.6 um and VSS at 1,150.4 um. The router
+gave that row's edges at the mouths a capacity of 18 tracks, against 21 and
+22 in the same row at ``spc``, whose strap pairs miss every pin-edge row.
+
+Fix
+---
+
+- Every cell under ``u_front.u_convert`` is fenced in one region under the
+  middle column's south v row, 420 um wide from the column's west edge and
+  465 um deep at both levels, which holds the lanes' synthesized cells at
+  40%. The v lanes and one u lane stood there already, beside the gather's
+  southern part and west of the pair lanes.
+- The core Metal5 strap pairs take the offset nearest to the set 16.41 um
+  that keeps both straps out of every gcell row that holds a bank's pin
+  edge: 16.41 um at ``spc`` as before, 10.2 um at ``spc8``.
+- With the fence, ``spc`` routed globally without overflow but at 52.06%:
+  the repair's area moves by up to 0.3% of the core from one placement to
+  the next. After global routing ``spc`` now gives the setup slack beyond
+  0.3 ns back to area and power (``RECOVER_SETUP_MARGIN``), which took
+  12,069 um2 (0.26% of the core) off and left the worst setup slack at
+  +0.40 ns on the router's estimate. ``spc8`` routes at 51.4%, near the
+  51% floor, and recovers nothing.
+
+The floorplan check holds the fence and the strap rows, at placement in CI
+and on the routed layout in ``make signoff``, and each has a broken input
+in ``make bad-inputs``: a conversion cell moved into the v channel, and a
+strap through the south v row's pin-edge row.
+
+Trials
+------
+
+Each trial ran from the same netlists to global route, at 7 threads for
+``spc`` and 8 for ``spc8``, and the last was routed.
+
+.. list-table:: Last global route of the trials
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Change
+     - ``spc``
+     - ``spc8``
+     - Kept
+   * - Middle and east columns centred on whole gcells, so that the cells
+       that their edges cut keep 4.8 um on the gap side (run
+       overflow-centred-columns)
+     - 1 edge, 1 track, at the middle column's mouth
+     - 2 edges in the pin-edge row, at both mouths
+     - no
+   * - Conversion fence (run overflow-convert-fence)
+     - none, 52.06%
+     - 1 edge, 1 track, in the pin-edge row at the west gap
+     - yes
+   * - Fence and strap pairs clear of the pin-edge rows (run
+       overflow-fence-straps)
+     - none, 52.06% (straps unchanged)
+     - none, 51.37%
+     - yes
+   * - Fence, straps and area recovery at ``spc``, routed (run
+       overflow-fence-recovery)
+     - none, 51.8% routed, router clean
+     - none, 51.4% routed, router clean
+     - yes
+
+The mouths' routing cells, counted from the route guides of the last
+route (wires on Metal1, Metal3 and Metal5 across the edge, and the router's
+capacity where it reported one), and the nets that join cells in the v
+channel to cells south of the v rows. Release 1.1 is run spc-gather for
+``spc`` and run spc8-closure for ``spc8``. At ``spc8`` 61 of the 328 nets
+are now the u window's, 165 of whose cells stand in the v channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Edge, row along the south v row's pin edge
+     - Capacity
+     - Release 1.1
+     - Run overflow-fence-recovery
+   * - ``spc``, x = 964.8 um, y = 1,065.6 um
+     - 21
+     - 22
+     - 16
+   * - ``spc``, x = 741.6 um, y = 1,072.8 um
+     - 22
+     - 23
+     - 19
+   * - ``spc8``, x = 741.6 um, y = 1,144.8 um
+     - 18 with the straps
+     - 15
+     - 19, without the straps
+   * - Nets between the v channel and the south, ``spc``
+     -
+     - 325
+     - 265
+   * - Nets between the v channel and the south, ``spc8``
+     -
+     - 345
+     - 328
+
 Result
 ------
 
-Neither level's layout changed. The overflow of each stands in
-``signoff/pending`` under its check's key (``spc/grt-overflow`` and
-``spc8/grt-overflow``) with its figure and cause. Three different attempts
-at ``spc`` missed, so the row stays with the figure of run spc-gather. The
-strongest-buffer tree would close R3 at ``spc8``, but it costs 0.14 ns of
-setup slack and 0.015 ns of hold there and was not taken for the release
-(run record Clock tree, section Skew of spc8).
+The release 1.2 runs, on the layouts of commit cd8f19e, confirm it at
+both levels::
+
+   PASS spc/grt-overflow: the last global route (line 228) leaves no gcell edge over its capacity
+   PASS spc8/grt-overflow: the last global route (line 205) leaves no gcell edge over its capacity
+
+``spc`` routed at 51.8% and ``spc8`` at 51.4%, both gave SIGNOFF PASS with
+the kit's extra DRC rules, and both rows left ``signoff/pending`` (run
+record Release 1.2). The routed layout of ``spc`` is the one of run
+overflow-fence-recovery. That of ``spc8`` also spreads its sg13g2_buf_4
+clock buffers, which the fence had crowded onto one VSS rail (run record
+Release 1.2), and it too routes without overflow.
 
 The check's broken input, a copy of the level's global-route log with an
 overflow message after its last route, fails as it must in ``make
-bad-inputs``.
+bad-inputs``, as do the two new floorplan checks' broken inputs.
 
-Not run: the keep-out and grid trials were not taken through sign-off, and
-none of the trials had the kit's DRC.
+Not run: the trials before the last were not taken through sign-off, and
+none of them had the kit's DRC.

@@ -180,3 +180,13 @@ limit. Keeping the gather's registers out of the channel would shorten
 their branches, but the keep-out tried for review case R3 moved the
 channel's logic into the gaps (run record Bank strip overflow after the
 gather change).
+
+Release 1.2 fenced the conversion lanes below the south v row and spread
+``spc8``'s sg13g2_buf_4 tree buffers along their rails (run records Bank
+strip overflow after the gather change and Release 1.2). On the sign-off
+extraction of run release-1.2-spc8 the tree of ``clk`` reads 2.112 to
+2.595 ns at the slow corner, a skew of 0.482 ns with a late spread of
+0.260 ns, and 0.881 to 1.119 ns (0.237 ns) at the fast corner. ``spc``
+reads 1.787 to 2.232 ns, 0.446 ns, in run release-1.2-spc. The latest
+sinks of the new layout were not read again. The shared tree settings are
+unchanged.

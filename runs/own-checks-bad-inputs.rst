@@ -53,6 +53,20 @@ the read-back of the hand-off netlist fails on any fill cell. The
 netlist simulations were also seen to fail on broken global-route
 netlists when they were written (commit 518ee08).
 
+Later releases added four cases. The routed utilization under 51% has
+1,000 scan flip-flops taken out (``FAIL utilization 50.4% on the routed
+layout, at least 51%``), and the overflow check reads a copy of the
+global-route log with an overflow message after its last route. Release
+1.2 added the conversion fence, with one conversion cell moved 60 um into
+the v channel (``FAIL conversion lanes fenced below the middle column's
+south v row: 5483 cells, 1 outside``), and the strap rows, with a Metal5
+strap through the south v row's pin-edge row (``FAIL 1 of 141 metal5 core
+straps in the 4 gcell rows``). The clock-tree case now puts a delay cell
+in place of the buffer, since the weakest buffer there raised the skew of
+``spc8`` only to 0.595 ns in release 1.2's first run and the check passed.
+In run release-1.2-spc the longest case was again the BIST power run
+(438 s).
+
 The step itself was seen to fail once with the EM case's currents left
 unscaled::
 

@@ -60,3 +60,12 @@ t5-spc-strong-tree,2026-12-26,"d74246b, tree of sg13g2_buf_4, _8 and _16 only",r
 e1-spc8-strong-tree,2026-12-26,"d74246b, tree of sg13g2_buf_4, _8 and _16 only",route,0.344,0.00,0.039,0,0,1222000,51.2,"spc8: no overflow, insertion 0.41 ns lower, skew 0.489 against 0.514 ns on the router's extraction; sign-off setup and hold from --only slack; not kept, 0.14 ns of setup lost"
 release-1.1-spc,2026-12-26,9e2cb04,sign-off,0.911,0.00,0.059,2,0,1045142,51.9,"clean checkout, make signoff --record with the extra DRC rules and then --release: SIGNOFF PASS both, every own check passed, 11 of 11 broken inputs failed; layout byte for byte that of run spc-gather; open: 2 edges over at the last global route (R3)"
 release-1.1-spc8,2026-12-26,9e2cb04,sign-off,0.482,0.00,0.054,1,0,1228775,51.3,"clean checkout, make signoff --record with the extra DRC rules and then --release: SIGNOFF PASS both, every own check passed, 11 of 11 broken inputs failed, views named spc8; layout byte for byte that of run spc8-closure; open: 1 edge over at the last global route (R3)"
+overflow-centred-columns-spc,2026-12-26,"64de5a7, middle and east columns centred on whole gcells",grt,,,,1,,1052003,52.06,spc: 1 edge 1 track over at the middle column's mouth of the v channel; not kept
+overflow-centred-columns-spc8,2026-12-26,"64de5a7, middle and east columns centred on whole gcells",grt,,,,2,,1220646,51.17,spc8: 2 edges over in the gcell row of the south v row's pin edge; not kept
+overflow-convert-fence-spc,2026-12-26,"64de5a7, conversion lanes fenced below the south v row",grt,0.76,,,0,,1052213,52.06,"spc: no overflow, over 52% by the repair's area; router's estimate of setup"
+overflow-convert-fence-spc8,2026-12-26,"64de5a7, conversion lanes fenced below the south v row",grt,0.24,,,1,,1213045,51.02,"spc8: 1 edge 1 track over in the pin-edge row at the west gap, which holds a pair of core Metal5 straps"
+overflow-fence-straps-spc8,2026-12-26,"64de5a7 with the fence and strap offset of e09722e",grt,0.68,,,0,,1230694,51.37,spc8: fence and Metal5 strap pairs clear of the pin-edge rows (offset 10.2 um); spc unchanged from overflow-convert-fence
+overflow-fence-recovery-spc,2026-12-26,"64de5a7 with the layout scripts of 936d42d",route,0.40,,,0,0,1040291,51.80,"spc: area recovery after global routing with 0.3 ns of setup kept, 12,069 um2 off; router's estimate of setup"
+overflow-fence-recovery-spc8,2026-12-26,"64de5a7 with the layout scripts of 936d42d",route,0.68,,,0,0,1230819,51.37,spc8: no recovery; router clean
+release-1.2-spc,2026-12-26,cd8f19e,sign-off,0.188,0.00,0.040,0,0,1040290,51.8,"clean clone, make signoff --record with the extra DRC rules and then --release: SIGNOFF PASS both, every own check passed, 13 of 13 broken inputs failed; conversion fence and area recovery with 0.3 ns kept; layout that of run overflow-fence-recovery"
+release-1.2-spc8,2026-12-26,cd8f19e,sign-off,0.443,0.00,0.031,0,0,1231236,51.4,"clean clone, make signoff --record with the extra DRC rules, again after the buf_4 spread and the clock-tree case's delay cell, then --release: SIGNOFF PASS both, every own check passed, 13 of 13 broken inputs failed, views named spc8; skew 0.482 ns"
