@@ -7,7 +7,7 @@ R16, a reading of release 1.0 and its whole sign-off run found R17 to
 R19, and a reading of the plan's eight-lane level ``spc8`` with both levels'
 limits and release 1.0.1's documents found D1 to D4, and the readings of
 both levels' layouts and of the chained BIST sequence for release 1.1 found
-D5 and D6 and reopened R3. Each row gives the failing case, its severity,
+D5 and D6 and reopened R3, which release 1.2 closed again. Each row gives the failing case, its severity,
 the fix now in the specification (or the reason for none) and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``), and a run
 of several tests lists them in order (``test=reset_ring,reset_tap``).
@@ -46,10 +46,13 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - ``make grt-overflow`` on the last global route, in CI and ``make
        signoff``. Releases 1.0 and 1.0.1 had none (run records Global route
        of the bank strips, Supply EM on the VDD rail at the v channel, and
-       Reset distribution). Open at both levels since the gather change:
-       ``spc`` 2 edges and ``spc8`` 1 edge, 1 track each, at the v channel's
-       mouths, listed in ``signoff/pending`` after three attempts (run
-       record Bank strip overflow after the gather change).
+       Reset distribution). Release 1.1 left ``spc`` 2 edges and ``spc8``
+       1 edge, 1 track each, at the v channel's mouths, where u conversion
+       lanes that the placer had put in the v channel sent their nets round
+       the south v row. Release 1.2 fences the conversion lanes below that
+       row and keeps the core Metal5 strap pairs out of the pin-edge gcell
+       rows, and neither level overflows (run record Bank strip overflow
+       after the gather change).
    * - R4
      - ``tdo`` changes on the falling edge of ``tck``. Timed against the
        rising edge, the 50 ns budget leaves a compliant TAP no time.
@@ -282,4 +285,5 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
        insertion by 0.41 ns and the skew by 0.025 ns, but cost 0.14 ns of
        setup slack at ``spc8`` and put ``spc`` over 52%.
      - ``make clock-tree`` at every corner and mode (run record Clock tree,
-       section Skew of spc8)
+       section Skew of spc8). Release 1.2 reads 0.482 ns at the slow
+       corner, with the conversion lanes fenced south of the v row.

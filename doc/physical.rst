@@ -10,9 +10,9 @@ routed cell area of the first full pass at 52% utilization and 1.4:1.
 .. figure:: layout_spc.png
    :width: 640
 
-   Routed layout of ``spc`` (four lanes), run spc-gather on the layout of
-   commit b937932: the banks in four rows at the north, the queue in the
-   south-west, TopMetal1 straps upright.
+   Routed layout of ``spc`` (four lanes), run release-1.2-spc on the
+   layout of commit cd8f19e: the banks in four rows at the north, the queue
+   in the south-west, TopMetal1 straps upright.
 
 Sizes
 -----
@@ -57,10 +57,19 @@ Sizes
    * - Cells routed with the gather's read limit and the data slew target
      - 1.045 mm2, 51.9%
      - Run spc-gather
+   * - Cells routed with the conversion fence and area recovery
+     - 1.040 mm2, 51.8%
+     - Run release-1.2-spc
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
-another 6% by global route, and routing adds about 1% more.
+another 6% by global route, and routing adds about 1% more. The repair's
+share moves by up to 0.3% of the core from one placement to the next, and
+``spc`` routed at 52.06% once the conversion lanes were fenced. After
+global routing ``spc`` therefore gives the setup slack beyond 0.3 ns back to
+area and power (``RECOVER_SETUP_MARGIN`` in ``flow/spc.mk``), which took
+0.26% of the core off. ``spc8`` routes nearer the 51% floor and recovers
+nothing.
 
 Macros
 ------
@@ -83,6 +92,15 @@ row only in the two column gaps or in the 30 um passages at the sides. The
 west gap is 225 um and the east gap 152 um, in proportion to the nets that
 cross them: the west gap carries the u cluster bus and most read buses to
 the gather. The placer is kept out of the gaps and passages.
+
+The conversion lanes are fenced in one region under the middle column's
+south v row, 420 um wide from the column's west edge and as deep as their
+synthesized cells need at 40% (465 um at both levels). That is where the
+gather's southern part hands them the clusters, west of the pair lanes. The
+placer does not see a bank row as a wall, and without the fence it put u
+conversion lanes in the v channel, whose heights then ran round the south v
+row through the channel's mouths (run record Bank strip overflow after the
+gather change).
 
 The two queue macros stand side by side in the south-west, mirrored with
 their pins facing north into the logic, east of a 24 um corridor kept for
@@ -113,6 +131,11 @@ Power grid
 Metal1 rails run along the rows. Metal5 straps (1.2 um, pitch 30.24 um)
 run across, between the rails, and a macro grid of Metal5 straps crosses
 each SRAM's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+A VDD and VSS pair of core straps takes about half of the Metal5 tracks of
+a gcell row, so the pairs keep out of every gcell row that holds a bank's
+pin edge, where a channel's wires turn into the column gaps. Their offset
+is the one nearest to 16.41 um that does so: 16.41 um at ``spc`` and
+10.2 um at ``spc8``.
 TopMetal1 straps run upright in VDD and VSS pairs (10 um wide, 5 um apart,
 at a pitch of a twentieth of the width, 128.31 um), which keeps the 5 um spacing that the kit's TopMetal2 rule
 asks of wide lines side by side. Via stacks from the rails to TopMetal1 are
@@ -226,7 +249,10 @@ that has another one within 30 um on its VDD rail is padded by 8 sites
 before the cells are legalized, which spreads such a group over more rows.
 Two facing rows of strong buffers at the v channel otherwise fed one VDD
 rail, which then carried half as much again as any VSS rail (run record
-Supply EM on the VDD rail at the v channel).
+Supply EM on the VDD rail at the v channel). At ``spc8`` sg13g2_buf_4 tree
+buffers are padded as well, since three buf_4 leaves of the conversion
+lanes' gated clocks stood side by side in their fence and loaded one VSS
+rail to 35.6% of the EM limit (run record Release 1.2).
 
 .. include:: integration_tables_spc.rst
    :start-after: .. begin clock trees
@@ -268,8 +294,9 @@ one ``spc`` uses, finding its objects by query.
 .. figure:: layout_spc8.png
    :width: 640
 
-   Routed layout of ``spc8`` (eight lanes), run spc8-closure on the layout
-   of commit b937932, with the east strip of rows beside the east column.
+   Routed layout of ``spc8`` (eight lanes), run release-1.2-spc8 on the
+   layout of commit cd8f19e, with the east strip of rows beside the east
+   column.
 
 The outline was derived from the first full pass at eight lanes, with scan,
 the clock tree and the reset trees in, routed on a provisional outline of
@@ -314,6 +341,9 @@ leave them 4.09 um below it, so the core takes 500 rows.
    * - Cells routed on this outline, closed
      - 1.229 mm2, 51.3%
      - Run spc8-closure
+   * - Cells routed with the conversion fence
+     - 1.231 mm2, 51.4%
+     - Run release-1.2-spc8
 
 The bank rows keep the rows and channels of ``spc``: the west passage of
 30 um and the channels of 160 um. The middle and east columns start on the
