@@ -70,15 +70,16 @@ the sign-off runs.
 ## Closed and open
 
 Both levels are signed off at release 1.2 with nothing open, and
-`signoff/pending` is empty. Review case R3 is closed again: the last global
-route of neither level overflows, after the placer had put u conversion
-lanes in the v channel, whose nets ran round the south v row through the
-channel's mouths (run record Bank strip overflow after the gather change).
+`signoff/pending` is empty. Review case R3 is closed again. The placer had
+put u conversion lanes in the v channel, whose nets ran round the south v
+row through the channel's mouths. With the lanes fenced below that row, the
+last global route of neither level overflows (run record Bank strip
+overflow after the gather change).
 `spc8`'s clock skew of 0.482 ns at the slow corner stays inside the 0.6 ns
 limit (run record Clock tree, section Skew of spc8).
 
 Known limits that are not misses are listed in the run records, such as the
-sign-off's RTL comparison resting 370 (`spc`) and 504 (`spc8`) compare points
+sign-off's RTL comparison resting 374 (`spc`) and 510 (`spc8`) compare points
 on random cycles, which `make equiv-final` proves in full, the density rules
 left to the chip's fill, and the chained BIST sequence, which cannot see an
 instruction header one register short while the blocks that it covers hold
