@@ -92,7 +92,7 @@ and the fast-corner hold slack of both levels is smaller than in release
 
 | Command | What it does |
 |---|---|
-| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; the overflow check of the last global route; netlist simulations, the chained BIST replay on the RTL too, each with its short and long offsets (15 minutes 45 seconds on commit cd8f19e, with the sign-off of `spc8` running beside it, and 12 minutes 55 seconds on commit 4c7bf5e with nothing else running) |
+| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; the overflow check of the last global route; netlist simulations, the chained BIST replay on the RTL too, each with its short and long offsets (13 minutes 40 seconds on commit 7676d1b with nothing else running, and 15 minutes 45 seconds on commit cd8f19e with the sign-off of `spc8` beside it) |
 | `make signoff` | both levels side by side from the sources to GDS, the whole sign-off, the project's own checks, the hand-off views of both levels and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (75 minutes for the first run of release 1.2) |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make dense-bench` | the project's bench of dense cluster windows at the level's lane count |
