@@ -19,9 +19,13 @@ $(error LEVEL must be one of $(LEVELS))
 endif
 BUILD := build/$(LEVEL)
 SIGNOFF_TOML := signoff/$(LEVEL).toml
+# the engineering change's configuration, which make signoff signs off
+SIGNOFF_ECO_TOML := signoff/$(LEVEL)-eco1.toml
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/eco.mk
+include eco/eco1.mk
 
 # sources as the level's design file lists them, and its macros (SPC_LANES)
 design = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))$(1)))')
@@ -31,7 +35,8 @@ export RTL_DEFINES := $(shell python3 -c 'import json; \
   print(" ".join(f"{name}={value}" for name, value in json.load(open("$(DESIGN_FILE)")).get("defines", {}).items()))')
 SDC := $(wildcard constraints/*.sdc)
 PENDING := $(wildcard tb/pending signoff/pending)
-SIGNOFF_CONFIG := $(SIGNOFF_TOML) signoff/$(LEVEL).limits.toml $(DESIGN_FILE) $(PENDING)
+SIGNOFF_CONFIG := $(SIGNOFF_TOML) signoff/$(LEVEL).common.toml signoff/$(LEVEL).limits.toml $(DESIGN_FILE) $(PENDING)
+SIGNOFF_ECO_CONFIG := $(SIGNOFF_ECO_TOML) $(SIGNOFF_CONFIG)
 
 FLOW_INPUTS := $(FLOW_NETLIST) $(SDC) $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG) tools/flow.mk \
 	$(wildcard tools/flow_*)
@@ -63,7 +68,7 @@ endef
 all: ci
 
 # function
-# the kit's SRAM model with a cell that a run can stick (+stuck_macro), named as the macro's model in signoff/spc.toml
+# the kit's SRAM model with a cell that a run can stick (+stuck_macro), named as the macro's model in signoff/spc.common.toml
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODEL := build/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SRAM_MODEL_INPUTS := tb/models/stuck_cell_sram.sh $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -153,12 +158,16 @@ ci: sram-model
 
 ci-level: bench dense-bench equiv grt grt-overflow equiv-flow early check-floorplan netsim
 
-# sign-off: the routed layout to GDS, the whole sign-off run, the netlist simulations on the final
-# netlist, and the project's own checks of what the sign-off command does not measure. The steps
-# go on after a failure (make -k), and the target fails if any of them fails.
-FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+# sign-off: the routed layout to GDS, the engineering change on it, the whole sign-off run of the
+# change, the netlist simulations on the final netlist, and the project's own checks of what the
+# sign-off command does not measure. The steps go on after a failure (make -k), and the target
+# fails if any of them fails.
+RELEASE_DEF := $(FLOW_RESULTS)/6_final.def
+RELEASE_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF := $(ECO_RESULTS)/6_final.def
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
 FINAL_NETLIST := $(BUILD)/owncheck/final_netlist/spc.v
 SIGNOFF_FULL := $(BUILD)/signoff_full
 OWN := $(BUILD)/owncheck
@@ -188,18 +197,41 @@ VIEW_CELL_spc8 := spc8
 VIEW_STEPS_spc := views views-timing
 VIEW_STEPS_spc8 := views views-timing
 
-signoff-steps: dense-bench final-layout grt-overflow signoff-full equiv-final final-netsim clock-tree clock-trunk supply-em bist-power \
+signoff-steps: dense-bench final-layout grt-overflow signoff-full port-buffers equiv-final final-netsim clock-tree clock-trunk supply-em bist-power \
 	routed-floorplan $(VIEW_STEPS_$(LEVEL)) $(if $(VIEW_STEPS_$(LEVEL)),views-bad) bad-inputs
 
-final-layout: $(STAMPS)/layout
+# the level's own layout, release 1.2, and its timing by the sign-off command, whose extraction the
+# change reads
+.PHONY: release-layout signoff-start eco
+release-layout: $(STAMPS)/layout
 	$(MAKE) --no-print-directory final
+
+SIGNOFF_START := $(BUILD)/signoff_start
+
+signoff-start: $(STAMPS)/signoff-start
+
+$(STAMPS)/signoff-start: release-layout $(SHARED_STAMPS)/sram-model FORCE
+	$(call stage,signoff run $(SIGNOFF_TOML) --only slack -j $(THREADS) --out $(SIGNOFF_START) > $(BUILD)/signoff_start.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/signoff_start.log; false; }, \
+	  $(RELEASE_DEF) $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(SDC),$(SIGNOFF_START)/report.json)
+
+# engineering change 1 (run record ECO 1): port buffers and setup margin on the routed database
+eco: $(STAMPS)/eco
+
+$(STAMPS)/eco: $(STAMPS)/signoff-start FORCE
+	$(call stage,mkdir -p $(ECO_LOGS) && $(RUN_ECO) > $(BUILD)/eco.log 2>&1 || { tail -n 20 $(BUILD)/eco.log; false; }, \
+	  $(RELEASE_ODB) $(FLOW_RESULTS)/6_final.sdc $(ECO_SPEF_FILES) eco/eco1.tcl eco/eco1.mk tools/eco.mk, \
+	  $(FINAL_DEF) $(FINAL_ODB) $(FINAL_GDS) $(FINAL_SPEF))
+
+final-layout: eco
 
 signoff-full: $(STAMPS)/signoff-full
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 $(STAMPS)/signoff-full: final-layout $(SHARED_STAMPS)/sram-model FORCE
-	$(call stage,signoff run $(SIGNOFF_TOML) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS), \
-	  $(FINAL_DEF) $(FINAL_GDS) $(BUILD)/synth/spc.v $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(SDC) $(RTL) $(BENCH),$(SIGNOFF_FULL)/report.json)
+	$(call stage,signoff run $(SIGNOFF_ECO_TOML) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS), \
+	  $(RELEASE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(BUILD)/synth/spc.v $(SIGNOFF_ECO_CONFIG) $(SRAM_MODEL) $(SDC) $(RTL) $(BENCH), \
+	  $(SIGNOFF_FULL)/report.json)
 
 $(STAMPS)/final-netlist: final-layout FORCE
 	$(call stage,mkdir -p $(dir $(FINAL_NETLIST)) \
@@ -223,7 +255,7 @@ clock-tree: $(STAMPS)/clock-tree
 
 $(STAMPS)/clock-tree: final-layout FORCE
 	$(call stage,CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_MODES="$(CLOCK_MODES)" CLOCK_JOBS=$(THREADS) CLOCK_KEY=$(LEVEL)/clock-tree \
-	  CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics CLOCK_FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics CLOCK_FLOW_SPEF=$(FINAL_SPEF) \
 	  scripts/clock_tree_run.sh $(FINAL_DEF) $(OWN)/clock_tree, \
 	  $(FINAL_DEF) $(SDC) $(SIGNOFF_FULL)/report.json $(PENDING) scripts/clock_tree_run.sh scripts/clock_tree_check.tcl, \
 	  $(OWN)/clock_tree/clock_tree.tsv)
@@ -249,9 +281,9 @@ $(STAMPS)/supply-em: FORCE
 bist-power: $(STAMPS)/bist-power
 
 $(STAMPS)/bist-power: $(SHARED_STAMPS)/sram-model FORCE
-	$(call stage,python3 scripts/bist_power.py --config $(SIGNOFF_TOML) --peak-report $(SIGNOFF_FULL)/report.json \
+	$(call stage,python3 scripts/bist_power.py --config $(SIGNOFF_ECO_TOML) --peak-report $(SIGNOFF_FULL)/report.json \
 	  --out $(OWN)/bist_power --threads $(THREADS) --key $(LEVEL)/bist-power, \
-	  $(SIGNOFF_FULL)/report.json $(SIGNOFF_CONFIG) $(SRAM_MODEL) $(PENDING) scripts/bist_power.py, \
+	  $(SIGNOFF_FULL)/report.json $(SIGNOFF_ECO_CONFIG) $(SRAM_MODEL) $(PENDING) scripts/bist_power.py, \
 	  $(OWN)/bist_power/run/report.json)
 
 # utilization and outline on the routed layout
@@ -261,21 +293,48 @@ $(STAMPS)/routed-floorplan: final-layout FORCE
 	$(call stage,$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(FINAL_DEF) CHECK_ROUTED=1, \
 	  $(FINAL_DEF) flow/config.mk $(FLOW_CONFIG) $(PENDING) scripts/floorplan_check.tcl,$(FINAL_DEF))
 
+# every signal port's buffer beside its pin, and each output's transition at the hand-off model's
+# largest load, at the slow corner on the sign-off run's extraction (run record ECO 1)
+PORT_REACH_UM := 50
+PORT_SLEW_NS  := 1.0
+PORT_LOADS_PF := * 0.3 tdo 0.6 scan_out[0] 0.6
+PORT_CHECK_DEF ?= $(FINAL_DEF)
+PORT_CHECK_REPORT ?= $(OWN)/port_buffers.tsv
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: port-buffers port-check
+port-check:
+	PORT_DEF=$(PORT_CHECK_DEF) PORT_LEFS="$(FLOW_LEFS)" PORT_LIBS="$(SLOW_LIBS)" PORT_SDC=constraints/spc_func.sdc \
+	  PORT_SPEF=$(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef PORT_REPORT=$(PORT_CHECK_REPORT) \
+	  PORT_REACH=$(PORT_REACH_UM) PORT_SLEW=$(PORT_SLEW_NS) PORT_LOADS="$(PORT_LOADS_PF)" \
+	  PORT_KEY=$(LEVEL)/port-buffers PORT_PENDING=signoff/pending \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/port_buffers.tcl
+
+port-buffers: $(STAMPS)/port-buffers
+
+$(STAMPS)/port-buffers: final-layout $(STAMPS)/signoff-full FORCE
+	$(call stage,mkdir -p $(OWN) && { $(MAKE) --no-print-directory port-check > $(OWN)/port_buffers.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^OPEN\|^INFO\|^Error' $(OWN)/port_buffers.log; exit $$status; }, \
+	  $(FINAL_DEF) $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef constraints/spc_func.sdc $(PENDING) scripts/port_buffers.tcl, \
+	  $(OWN)/port_buffers.tsv)
+
 # every own check above, run once on a broken copy of its input, must fail on that fault
 bad-inputs: $(STAMPS)/bad-inputs
 
 $(STAMPS)/bad-inputs: $(STAMPS)/final-netlist $(STAMPS)/signoff-full FORCE
 	$(call stage,FLOW_LEFS="$(FLOW_LEFS)" EM_LEFS="$(TECH_LEF) $(CELL_LEFS)" python3 scripts/bad_inputs.py \
-	  --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/6_final.spef --netlist $(FINAL_NETLIST) --grt-log $(FLOW_LOGS)/5_1_grt.log \
+	  --def $(FINAL_DEF) --spef $(FINAL_SPEF) --netlist $(FINAL_NETLIST) --grt-log $(FLOW_LOGS)/5_1_grt.log \
 	  --signoff $(SIGNOFF_FULL) \
-	  --config $(SIGNOFF_TOML) \
+	  --config $(SIGNOFF_ECO_TOML) \
 	  --out $(OWN)/bad_inputs --jobs 4 --threads $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )), \
-	  $(FINAL_DEF) $(FLOW_RESULTS)/6_final.spef $(FINAL_NETLIST) $(SIGNOFF_FULL)/report.json \
-	  $(SIGNOFF_FULL)/ir/VDD.current.csv $(SIGNOFF_FULL)/ir/VSS.current.csv $(SIGNOFF_CONFIG) $(SDC) $(PENDING) \
+	  $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) $(SIGNOFF_FULL)/report.json \
+	  $(SIGNOFF_FULL)/ir/VDD.current.csv $(SIGNOFF_FULL)/ir/VSS.current.csv $(SIGNOFF_ECO_CONFIG) $(SDC) $(PENDING) \
 	  flow/config.mk $(FLOW_CONFIG) scripts/bad_inputs.py scripts/floorplan_check.tcl scripts/clock_tree_run.sh \
 	  scripts/clock_tree_check.tcl scripts/clock_trunk_check.tcl scripts/supply_em.py scripts/bist_power.py \
 	  $(DESIGN_FILE) tools/netsim_run.sh tb/spc_jtag_driver.sv tb/spc_ring_driver.sv tests/netlist/scan_shift_tb.sv \
-	  tests/netlist/scan_chains.py tests/netlist/xcheck_tb.sv $(FLOW_LOGS)/5_1_grt.log tools/grt_overflow.sh, \
+	  tests/netlist/scan_chains.py tests/netlist/xcheck_tb.sv $(FLOW_LOGS)/5_1_grt.log tools/grt_overflow.sh \
+	  scripts/port_buffers.tcl, \
 	  $(OWN)/bad_inputs/summary.txt)
 
 clean:

@@ -132,6 +132,21 @@ def slow_clock_buffer(text):
     return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), "sg13g2_dlygate4sd3_1"), "DEF")
 
 
+def port_buffer_away(text):
+    # the buffer that drives res_valid goes 200 um west of its place
+    net = re.search(r"^    - res_valid ((?:\( \S+ \S+ \) ?)+)", text, re.M)
+    if not net:
+        raise Broken("no net res_valid")
+    drivers = [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(1)) if pin == "X"]
+    if len(drivers) != 1:
+        raise Broken(f"res_valid has {len(drivers)} buffer outputs, one expected")
+    cell = re.search(r"^(    - " + re.escape(drivers[0]) + r" \S+ \+ PLACED \( )(\d+) (\d+)( \) \w+ ;)$", text, re.M)
+    if not cell:
+        raise Broken(f"{drivers[0]} is not placed")
+    moved = f"{cell.group(1)}{int(cell.group(2)) - 200000} {cell.group(3)}{cell.group(4)}"
+    return replace_once(text, cell.group(0), moved, "DEF")
+
+
 def trunk_without_rule(text):
     match = re.search(r"^    - clknet_1_0_0_clk \(.*( \+ NONDEFAULTRULE clock_trunk)$", text, re.M)
     if not match:
@@ -256,6 +271,10 @@ def main():
         ("grt-overflow", lambda: edit(args.grt_log, out / "grt.log", overflow_after_last_route),
          ["tools/grt_overflow.sh", str(out / "grt.log")], {"GRT_PENDING": "/dev/null"},
          [r"^FAIL grt-overflow: the last global route \(line \d+\) leaves 3 gcell edges over capacity by 5 tracks$"]),
+        ("port-buffers", lambda: edit(args.layout, out / "ports.def", port_buffer_away),
+         ["make", "--no-print-directory", "port-check", f"PORT_CHECK_DEF={out / 'ports.def'}",
+          f"PORT_CHECK_REPORT={out / 'ports.tsv'}", f"THREADS={threads}"], {},
+         [r"^FAIL port res_valid: \S+ stands 2\d\d\.\d um from the pin$"]),
         ("xcheck", lambda: edit(args.netlist, out / "xcheck.v", output_undriven),
          netsim + ["xcheck", str(out / "xcheck.v"), str(out / "xcheck")], {"NETSIM_THREADS": threads},
          [r"^xcheck: cand_ready: \d+ samples, [1-9]\d* unknown$"]),
