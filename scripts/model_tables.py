@@ -215,10 +215,9 @@ def load_changes(name, group, edge, pin_name, capacitance, timed, path):
         if abs(figures[0] - load) > 1e-6:
             raise Unusable(f"{path}: {pin_name} timed at {figures[0]} pF, its table has {load} pF")
         flat = figures[columns[name]] - (edge if name.startswith("cell") else 0.0)
-        # A table over 1 ns off flat timing belongs to another pin or corner. The first models
-        # leave out the block's wire to the pin, which put spc8's res_data[135], driven from
-        # 976 um west of its pin, 0.56 ns over its fall transition at 1.2 pF at the fast corner.
-        if abs(flat - value) > 1.0:
+        # A table over 0.5 ns off flat timing belongs to another pin or corner. The first models
+        # leave out the block's wire to the pin, which port buffers beside the pins keep short.
+        if abs(flat - value) > 0.5:
             raise Unusable(f"{path}: {pin_name} {name} at {load} pF: {flat:.3f} ns flat, {value:.3f} ns in the model")
         changes.append(flat - value)
     return changes
