@@ -156,7 +156,12 @@ run_levels = mkdir -p $(foreach level,$(LEVELS),build/$(level)) && status=0; \
 ci: sram-model
 	@$(call run_levels,ci-level)
 
-ci-level: bench dense-bench equiv grt grt-overflow equiv-flow early check-floorplan netsim
+ci-level: bench dense-bench equiv grt grt-overflow equiv-flow early check-floorplan netsim eco-config
+
+# the engineering change's configuration reads, though only make signoff runs it
+.PHONY: eco-config
+eco-config:
+	signoff validate $(SIGNOFF_ECO_TOML)
 
 # sign-off: the routed layout to GDS, the engineering change on it, the whole sign-off run of the
 # change, the netlist simulations on the final netlist, and the project's own checks of what the
@@ -318,6 +323,25 @@ $(STAMPS)/port-buffers: final-layout $(STAMPS)/signoff-full FORCE
 	  grep '^PASS\|^FAIL\|^OPEN\|^INFO\|^Error' $(OWN)/port_buffers.log; exit $$status; }, \
 	  $(FINAL_DEF) $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef constraints/spc_func.sdc $(PENDING) scripts/port_buffers.tcl, \
 	  $(OWN)/port_buffers.tsv)
+
+# worst slack of each interface on the release layout and on the change's, setup at the slow corner
+# and hold at the fast one, in every mode, for the run record ECO 1; outside ci and signoff
+IFACE_LAYOUTS := release:$(RELEASE_DEF):$(SIGNOFF_START) eco1:$(FINAL_DEF):$(SIGNOFF_FULL)
+IFACE_CORNERS := $(filter slow:% fast:%,$(CLOCK_CORNERS))
+iface_session = IFACE_DEF=$(word 2,$(1)) IFACE_LEFS="$(FLOW_LEFS)" \
+	IFACE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(word 5,$(1)).lib $(VIEWS_SRAM)_$(word 6,$(1)).lib" \
+	IFACE_SPEF=$(word 3,$(1))/parasitics/$(word 5,$(1)).spef IFACE_SDC=$(word 8,$(1)) \
+	IFACE_REPORT=$(OWN)/interface/$(word 1,$(1))_$(word 7,$(1))_$(word 4,$(1)).tsv \
+	timeout 900 openroad -exit -no_init -no_splash -threads 1 scripts/interface_slack.tcl \
+	> $(OWN)/interface/$(word 1,$(1))_$(word 7,$(1))_$(word 4,$(1)).log 2>&1
+
+.PHONY: interface-slack
+interface-slack:
+	rm -rf $(OWN)/interface && mkdir -p $(OWN)/interface && status=0; pids=; \
+	$(foreach layout,$(IFACE_LAYOUTS),$(foreach corner,$(IFACE_CORNERS),$(foreach mode,$(CLOCK_MODES), \
+	  { $(call iface_session,$(subst :, ,$(layout) $(corner) $(mode))); } & pids="$$pids $$!";))) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	head -n 100 $(OWN)/interface/*.tsv; exit $$status
 
 # every own check above, run once on a broken copy of its input, must fail on that fault
 bad-inputs: $(STAMPS)/bad-inputs

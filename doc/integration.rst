@@ -359,6 +359,29 @@ setup time (Dacite-SPC interface reference, section TAP).
    :start-after: .. begin tdo
    :end-before: .. end tdo
 
+Port buffers
+------------
+
+Every signal port meets a buffer of its own within 50 um of its pin: an input
+drives only that buffer, and an output is driven by it alone. The chip's wire
+at a pin therefore loads a known cell, and the block adds only a short net of
+its own, whose capacitance is given below as the pin capacitance. Each output
+buffer is sized so that its transition at the slow corner stays within the
+data paths' limit of 1.0 ns at the largest load of the hand-off model
+(300 fF, and 600 fF at ``tdo`` and ``scan_out[0]``). Distances run from the
+pin's centre to the centre of the buffer's pin, and transitions include the
+block's own net. The clock pins drive the roots of their trees, which are
+listed with their distances. These tables come from ``make port-buffers`` on
+the routed layout of the engineering change of release 1.3 (run record ECO 1).
+
+.. include:: integration_tables_spc.rst
+   :start-after: .. begin port buffers
+   :end-before: .. end port buffers
+
+.. include:: integration_tables_spc8.rst
+   :start-after: .. begin port buffers
+   :end-before: .. end port buffers
+
 Timing models
 -------------
 

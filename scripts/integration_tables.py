@@ -1225,6 +1225,29 @@ def view_names(views, level):
     return names
 
 
+# every port's buffer from the project's port check (make port-buffers)
+def read_port_table(path):
+    rows = []
+    header = None
+    for line_number, line in open_lines(need(path)):
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            if header[:5] != ["port", "direction", "cell", "master", "distance_um"] or "result" not in header:
+                cannot_parse(path, line_number, line)
+            continue
+        if len(fields) != len(header):
+            cannot_parse(path, line_number, line)
+        rows.append(dict(zip(header, fields)))
+    ports = [row for row in rows if row["direction"] in ("input", "output")]
+    if not ports:
+        raise Unreadable("%s lists no signal ports" % relative(path))
+    failed = [row["port"] for row in ports if row["result"] != "pass"]
+    if failed:
+        raise Unreadable("%s: the port check failed on %s" % (relative(path), ", ".join(failed[:8])))
+    return rows
+
+
 # tdo against tck in the sign-off timing, every mode and corner
 def tdo_timing(signoff):
     found = {}
@@ -1683,6 +1706,28 @@ class Tables:
                      ["Corner", "Point", "Ports", "Setup, model minus flat (ns)", "Hold, model minus flat (ns)",
                       "Slacks outside", "Verdict"], rows, [10, 10, 8, 20, 20, 12, 10])
 
+    def port_buffer_part(self, rows):
+        def port_key(row):
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", row["port"])
+            return (match.group(1), int(match.group(2))) if match else (row["port"], -1)
+
+        lines = []
+        body = []
+        for row in sorted(rows, key=port_key):
+            load = ("%s fF" % grouped(round(float(row["load_pf"]) * 1000))) if row["load_pf"] not in ("", "0") else ""
+            body.append([literal(row["port"]), row["direction"], literal(row["cell"]), row["master"],
+                         row["distance_um"], "%.1f" % (float(row["block_capacitance_pf"]) * 1000), load,
+                         row["transition_ns"]])
+        lines.append(".. csv-table:: %s" % self.caption(
+            "Port buffers of %s, from the port check on the routed layout at the slow corner" % literal(self.level)))
+        lines.append('   :header: "Port", "Direction", "Cell", "Master", "Distance (um)", "Pin capacitance (fF)", '
+                     '"Load", "Transition (ns)"')
+        lines.append("   :widths: 18, 8, 22, 14, 10, 12, 8, 10")
+        lines.append("")
+        for fields in body:
+            lines.append("   " + ", ".join('"%s"' % field.replace('"', "'") for field in fields))
+        return lines
+
     def ring_part(self, cases):
         rows = [[sentence_case(case), grouped(offsets), str(busy)] for case, offsets, busy in cases]
         return table(self.caption("Longest ring wait of %s after ``ring_update``, sign-off run's bench "
@@ -1852,6 +1897,7 @@ def main():
     parser.add_argument("--supply-em")
     parser.add_argument("--netsim")
     parser.add_argument("--netlist")
+    parser.add_argument("--port-buffers")
     parser.add_argument("--svf", default=os.path.join(ROOT, "tests/cases/mbist.svf"))
     parser.add_argument("--chain-svf", default=os.path.join(ROOT, "tests/cases/mbist_chain3.svf"))
     parser.add_argument("--shift-sdc", default=os.path.join(ROOT, "constraints/spc_shift.sdc"))
@@ -1863,9 +1909,10 @@ def main():
 
     build = args.build or os.path.join(ROOT, "build", args.level)
     defaults = {
-        "def_file": "flow/results/ihp-sg13g2/spc/base/6_final.def", "lef": "views/%s.lef" % args.level,
+        "def_file": "flow/results/ihp-sg13g2/spc/eco1/6_final.def", "lef": "views/%s.lef" % args.level,
         "views": "views", "signoff": "signoff_full", "clock_tree": "owncheck/clock_tree/clock_tree.tsv",
         "supply_em": "owncheck/supply_em.tsv", "netsim": "owncheck/netsim", "netlist": "owncheck/final_netlist/spc.v",
+        "port_buffers": "owncheck/port_buffers.tsv",
     }
     for name, path in defaults.items():
         if getattr(args, name) is None:
@@ -1914,6 +1961,7 @@ def main():
         period = shift_period(args.shift_sdc)
         timing = tdo_timing(args.signoff)
         models = model_timing(args.views)
+        ports = read_port_table(args.port_buffers)
 
         tables = Tables(args, abstract, lef_used, layout, report)
         copies = {name: same_file(path, os.path.join(args.views, args.level + suffix)) if views else None
@@ -1928,6 +1976,7 @@ def main():
             ("clock trees", tables.clock_trees_part(args.trunk_levels)),
             ("clock insertion", tables.clock_insertion_part(clock_rows)),
             ("reset", tables.reset_part()),
+            ("port buffers", tables.port_buffer_part(ports)),
             ("tdo", tables.tdo_part(timing)),
             ("liberty", tables.model_part(models)),
             ("ring wait", tables.ring_part(cases)),
@@ -1941,7 +1990,8 @@ def main():
             ("bist replays", tables.replay_part(results, {"one block": single, "chain of three": chain})),
         ]
         inputs = [path for path in (args.lef if lef_used else None, args.def_file, report_path, args.clock_tree,
-                                    args.supply_em, ring_path, bist_path, args.svf, args.chain_svf) if path]
+                                    args.supply_em, args.port_buffers, ring_path, bist_path, args.svf, args.chain_svf)
+                  if path]
         hashes = ["%s %s" % (relative(path), digest(path)) for path in inputs]
     except Unreadable as error:
         print("integration tables: %s" % error, file=sys.stderr)

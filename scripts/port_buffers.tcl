@@ -33,7 +33,18 @@ proc fail {message} {
   incr ::failures
 }
 
-# layout and constraints, with the largest loads set ahead of the parasitics
+set spef ""
+foreach candidate [expr {[info exists env(PORT_SPEF)] ? $env(PORT_SPEF) : ""}] {
+  if {[file readable $candidate]} {
+    set spef $candidate
+    break
+  }
+}
+if {$spef eq ""} {
+  error "no readable parasitics among: [expr {[info exists env(PORT_SPEF)] ? $env(PORT_SPEF) : {none given}}]"
+}
+
+# layout, parasitics and constraints, which follow the built tree, as the sign-off command reads them
 foreach lef $env(PORT_LEFS) {
   read_lef $lef
 }
@@ -41,6 +52,8 @@ foreach lib $env(PORT_LIBS) {
   read_liberty $lib
 }
 read_def $env(PORT_DEF)
+read_spef $spef
+set ::clock_tree_built 1
 source $env(PORT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -55,6 +68,7 @@ proc port_load {name} {
   return [dict get $::loads *]
 }
 
+# the largest loads on the outputs, and none on the inputs, whose own net is measured
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT"} {
     set_load [port_load [$bterm getName]] [get_ports [$bterm getName]]
@@ -63,16 +77,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set spef ""
-foreach candidate [expr {[info exists env(PORT_SPEF)] ? $env(PORT_SPEF) : ""}] {
-  if {[file readable $candidate]} {
-    set spef $candidate
-    break
-  }
-}
-if {$spef eq ""} {
-  error "no readable parasitics among: [expr {[info exists env(PORT_SPEF)] ? $env(PORT_SPEF) : {none given}}]"
-}
+# the timer takes new loads only with the parasitics read again
 read_spef $spef
 puts "parasitics from $spef"
 
@@ -101,13 +106,8 @@ proc block_capacitance {port load} {
   return [expr {$total - $load}]
 }
 
-proc slack {port side} {
-  set value [get_property $port slack_$side]
-  return [expr {[string is double -strict $value] && abs($value) < 1e6 ? [format %.3f $value] : ""}]
-}
-
 set report [open $env(PORT_REPORT) w]
-puts $report [join {port direction cell master distance_um block_capacitance_pf load_pf transition_ns setup_slack_ns hold_slack_ns result} \t]
+puts $report [join {port direction cell master distance_um block_capacitance_pf load_pf transition_ns result} \t]
 set counts [dict create inputs 0 outputs 0 clocks 0]
 set farthest 0.0
 set slowest 0.0
@@ -128,7 +128,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     set far [expr {[llength $iterms] ? [tcl::mathfunc::max {*}[lmap iterm $iterms {distance $bterm $iterm}]] : 0.0}]
     set root [lindex $iterms 0]
     puts $report [join [list $name clock [join $cells ,] [expr {$root eq "" ? "" : [[[$root getInst] getMaster] getName]}] \
-      [format %.1f $far] [format %.4f [block_capacitance $port 0]] "" "" "" "" root] \t]
+      [format %.1f $far] [format %.4f [block_capacitance $port 0]] "" "" root] \t]
     puts "INFO clock $name: root [join $cells ,] at [format %.1f $far] um"
     continue
   }
@@ -166,8 +166,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     }
   }
   puts $report [join [list $name $direction $cell $master [expr {$far eq "" ? "" : [format %.1f $far]}] [format %.4f $capacitance] \
-    $load [expr {$transition eq "" ? "" : [format %.3f $transition]}] [slack $port max] [slack $port min] \
-    [expr {[llength $problems] ? "fail" : "pass"}]] \t]
+    $load [expr {$transition eq "" ? "" : [format %.3f $transition]}] [expr {[llength $problems] ? "fail" : "pass"}]] \t]
   if {[llength $problems]} {
     fail "port $name: [join $problems {, }]"
   }
