@@ -73,7 +73,8 @@ def main():
         if run.returncode != 0:
             raise Unreadable(f"signoff exited with {run.returncode}, see {out / 'run.log'}")
         bist, notes, bist_layout = power_figure(out / "run" / "report.json", "BIST run")
-        if not peak_layout or peak_layout != bist_layout:
+        # The whole run also reads the start of an engineering change, which the power check does not.
+        if not bist_layout or any(peak_layout.get(name) != digest for name, digest in bist_layout.items()):
             raise Unreadable(f"the BIST run and {args.peak_report} did not read the same layout")
     except (Unreadable, OSError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL BIST power cannot be measured: {error}")
