@@ -140,7 +140,8 @@ def port_buffer_away(text):
     drivers = [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(1)) if pin == "X"]
     if len(drivers) != 1:
         raise Broken(f"res_valid has {len(drivers)} buffer outputs, one expected")
-    cell = re.search(r"^(    - " + re.escape(drivers[0]) + r" \S+ \+ PLACED \( )(\d+) (\d+)( \) \w+ ;)$", text, re.M)
+    cell = re.search(r"^(    - " + re.escape(drivers[0]) + r" \S+ (?:\+ SOURCE \w+ )?\+ PLACED \( )(\d+) (\d+)( \) \w+ ;)$",
+                     text, re.M)
     if not cell:
         raise Broken(f"{drivers[0]} is not placed")
     moved = f"{cell.group(1)}{int(cell.group(2)) - 200000} {cell.group(3)}{cell.group(4)}"
@@ -163,7 +164,7 @@ def scan_enable_low(text):
 
 
 def output_undriven(text):
-    return replace_once(text, ".X(cand_ready));", ".X());", "netlist")
+    return replace_once(text, ".X(cand_ready)", ".X()", "netlist")
 
 
 # power
