@@ -17,8 +17,9 @@ export ECO_OUTPUT_SLEW  = 0.9
 # the port load of the constraints, restored once the buffers are sized
 export ECO_PORT_LOAD    = 0.02
 
-# Setup is aimed past the target by the share that routing took on the flow's own runs: spc is
-# to reach 0.375 ns, and spc8 to keep its 0.443 ns. Hold keeps release 1.2's worst at either level.
+# Setup is aimed a few tens of ps past each level's target, since routing and extracting the
+# touched nets move their slack: spc is to reach 0.375 ns, and spc8 to keep its 0.443 ns. Hold
+# keeps release 1.2's worst at either level.
 export ECO_SETUP_MOVES  = size,buffer,swap
 ECO_SETUP_MARGIN_spc   := 0.42
 ECO_SETUP_MARGIN_spc8  := 0.46
