@@ -69,3 +69,9 @@ overflow-fence-recovery-spc,2026-12-26,"64de5a7 with the layout scripts of 936d4
 overflow-fence-recovery-spc8,2026-12-26,"64de5a7 with the layout scripts of 936d42d",route,0.68,,,0,0,1230819,51.37,spc8: no recovery; router clean
 release-1.2-spc,2026-12-26,cd8f19e,sign-off,0.188,0.00,0.040,0,0,1040290,51.8,"clean clone, make signoff --record with the extra DRC rules and then --release: SIGNOFF PASS both, every own check passed, 13 of 13 broken inputs failed; conversion fence and area recovery with 0.3 ns kept; layout that of run overflow-fence-recovery"
 release-1.2-spc8,2026-12-26,cd8f19e,sign-off,0.443,0.00,0.031,0,0,1231236,51.4,"clean clone, make signoff --record with the extra DRC rules, again after the buf_4 spread and the clock-tree case's delay cell, then --release: SIGNOFF PASS both, every own check passed, 13 of 13 broken inputs failed, views named spc8; skew 0.482 ns"
+eco1-trial-manhattan-spc,2026-12-26,"eco/eco1.tcl before 05975c3, distance along x and y",eco route,0.42,,0.06,,0,1043441,51.87,"spc: trial of the change in a scratch results folder, the change's own timing; 209 cells added, 120 resized, 80 moved; three result outputs at 52.1, 52.6 and 57.7 um, so the distance became a straight line"
+eco1-trial-spc,2026-12-26,"eco/eco1.tcl of 05975c3 but for comments",eco route,0.424,0.00,0.053,,0,1043304,51.87,"spc: trial in a scratch results folder; sign-off slack, frozen, electrical and clocks only: 190 added, 139 resized, 99 moved, 673 nets rerouted, farthest port buffer 45.2 um"
+eco1-first-make-spc,2026-12-26,3dd0039,sign-off,0.424,0.00,0.053,0,0,1043304,51.87,"make signoff --record in a copy of release 1.2's build: SIGNOFF PASS spc-eco1; make bist-power failed on the frozen start layout, two broken inputs not built; mended in 44c713c and fd94612, then every own check passed"
+eco1-first-make-spc8,2026-12-26,3dd0039,sign-off,0.575,0.00,0.052,0,0,1233895,51.43,"make signoff --record: SIGNOFF PASS spc8-eco1; make bist-power failed as at spc, mended in 44c713c; 183 added, 107 resized, 97 moved, 753 nets rerouted"
+release-1.3-spc,2026-12-26,012ac41,sign-off,0.424,0.00,0.053,0,0,1043304,51.87,"clean clone, make signoff --record with the extra DRC rules and then --release on spc-eco1: SIGNOFF PASS both, every own check passed, 14 of 14 broken inputs failed; engineering change 1 on release 1.2's layout, same layout as run eco1-first-make-spc"
+release-1.3-spc8,2026-12-26,012ac41,sign-off,0.575,0.00,0.052,0,0,1233895,51.43,"clean clone, make signoff --record with the extra DRC rules and then --release on spc8-eco1: SIGNOFF PASS both, every own check passed, 14 of 14 broken inputs failed; same layout as run eco1-first-make-spc8"
