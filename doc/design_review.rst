@@ -7,7 +7,8 @@ R16, a reading of release 1.0 and its whole sign-off run found R17 to
 R19, and a reading of the plan's eight-lane level ``spc8`` with both levels'
 limits and release 1.0.1's documents found D1 to D4, and the readings of
 both levels' layouts and of the chained BIST sequence for release 1.1 found
-D5 and D6 and reopened R3, which release 1.2 closed again. Each row gives the failing case, its severity,
+D5 and D6 and reopened R3, which release 1.2 closed again. A reading of
+release 1.2's records found D7 and D8, which engineering change 1 closed. Each row gives the failing case, its severity,
 the fix now in the specification (or the reason for none) and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``), and a run
 of several tests lists them in order (``test=reset_ring,reset_tap``).
@@ -287,3 +288,28 @@ of several tests lists them in order (``test=reset_ring,reset_tap``).
      - ``make clock-tree`` at every corner and mode (run record Clock tree,
        section Skew of spc8). Release 1.2 reads 0.482 ns at the slow
        corner, with the conversion lanes fenced south of the v row.
+   * - D7
+     - Release 1.2 let the placer carry each port's buffer away with the
+       logic behind it: 189 of the 291 signal ports of ``spc`` and 183 of
+       ``spc8`` had their cell over 50 um from the pin, up to 1,473 um, and
+       152 and 146 outputs were driven by cells whose transition at the
+       hand-off model's largest load was over 1.0 ns (up to 3.6 ns). The
+       chip's timer adds the block's own wire to every pin's load.
+     - medium
+     - Engineering change 1 gives every signal port a buffer of its own
+       within 50 um of its pin, with each output buffer sized for 1.0 ns at
+       300 fF (600 fF on ``tdo`` and ``scan_out[0]``). The models' builder
+       refuses a load table 0.5 ns off flat timing again.
+     - ``make port-buffers`` on the change's layouts, in runs release-1.3-spc
+       and release-1.3-spc8 (run record ECO 1)
+   * - D8
+     - Area recovery after global routing left ``spc`` with +0.188 ns of
+       setup slack, 2.5% of the period, on a path from a v bank's read
+       capture register to the gather's ``beat_distance``, driven by two
+       sg13g2_inv_1 over 84 and 83 fF of wire.
+     - low
+     - Engineering change 1 sizes and buffers the paths under 0.42 ns at
+       ``spc`` (0.46 ns at ``spc8``), with the clock tree frozen, and the
+       change's goal holds ``spc`` at 0.375 ns or more.
+     - Sign-off of ``signoff/spc-eco1.toml``, +0.424 ns, run release-1.3-spc
+       (run record ECO 1)

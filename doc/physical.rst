@@ -10,9 +10,9 @@ routed cell area of the first full pass at 52% utilization and 1.4:1.
 .. figure:: layout_spc.png
    :width: 640
 
-   Routed layout of ``spc`` (four lanes), run release-1.2-spc on the
-   layout of commit cd8f19e: the banks in four rows at the north, the queue
-   in the south-west, TopMetal1 straps upright.
+   Routed layout of ``spc`` (four lanes), run release-1.3-spc on the
+   layout of engineering change 1, commit 012ac41: the banks in four rows at
+   the north, the queue in the south-west, TopMetal1 straps upright.
 
 Sizes
 -----
@@ -60,6 +60,9 @@ Sizes
    * - Cells routed with the conversion fence and area recovery
      - 1.040 mm2, 51.8%
      - Run release-1.2-spc
+   * - Cells after engineering change 1 (port buffers, setup repair)
+     - 1.043 mm2, 51.9%
+     - Run release-1.3-spc
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
@@ -282,6 +285,23 @@ both levels, and each names its run.
    :start-after: .. begin clock insertion
    :end-before: .. end clock insertion
 
+Engineering change 1
+--------------------
+
+Release 1.3 is an engineering change on the routed databases of release
+1.2, which ``make`` rebuilds unchanged before the change runs
+(``eco/eco1.tcl``, settings in ``eco/eco1.mk``). The flow had buffered every
+port before global placement and let the placer move each buffer with the
+logic behind it, so many pins carried hundreds of microns of the block's own
+wire. The change gives every signal port a buffer of its own within 50 um
+of its pin, sized at an output for the hand-off model's largest load, and
+restores setup margin by sizing and buffering. Cells that keep their size
+keep their places, the clock tree is untouched, and only the nets that the
+change touches are routed again. Its sign-off configurations hold ports,
+pins, pin order, outline, clock tree and logic to the release layout. Run
+record ECO 1 gives the steps and the figures before and after, and the
+integration notes list every port's buffer.
+
 Eight lanes
 -----------
 
@@ -294,9 +314,9 @@ one ``spc`` uses, finding its objects by query.
 .. figure:: layout_spc8.png
    :width: 640
 
-   Routed layout of ``spc8`` (eight lanes), run release-1.2-spc8 on the
-   layout of commit cd8f19e, with the east strip of rows beside the east
-   column.
+   Routed layout of ``spc8`` (eight lanes), run release-1.3-spc8 on the
+   layout of engineering change 1, commit 012ac41, with the east strip of
+   rows beside the east column.
 
 The outline was derived from the first full pass at eight lanes, with scan,
 the clock tree and the reset trees in, routed on a provisional outline of
@@ -344,6 +364,9 @@ leave them 4.09 um below it, so the core takes 500 rows.
    * - Cells routed with the conversion fence
      - 1.231 mm2, 51.4%
      - Run release-1.2-spc8
+   * - Cells after engineering change 1
+     - 1.234 mm2, 51.4%
+     - Run release-1.3-spc8
 
 The bank rows keep the rows and channels of ``spc``: the west passage of
 30 um and the channels of 160 um. The middle and east columns start on the
