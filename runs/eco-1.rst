@@ -12,11 +12,12 @@ and ``signoff/spc8-eco1.toml``.
 Causes
 ------
 
-Ports. The flow put a buffer on every port before global placement and then
-let the placer move it with the logic behind it. Nothing held it to its pin,
-so the block's own wire behind many pins ran for hundreds of microns, and most
-outputs were driven by an sg13g2_buf_1 whose transition at the hand-off
-model's largest load was far over the data paths' 1.0 ns limit. ``spc8``'s
+Ports. The flow puts an sg13g2_buf_1 on every port during global placement,
+and the placer and the later repairs then place, size and rebuild those cells
+with the logic behind them. Nothing held them to their pins, so the block's
+own wire behind many pins ran for hundreds of microns, some ports met an
+inverter, and most outputs were driven by cells whose transition at the
+hand-off model's largest load was far over the data paths' 1.0 ns limit. ``spc8``'s
 ``res_data[135]`` was the worst case found at release 1.2.
 
 Setup margin. At release 1.2, ``spc`` gave all setup slack beyond 0.3 ns at
@@ -124,10 +125,10 @@ extraction); after is the change.
      - 45.2 and 40.3 um; 17.7 um
      - 1,221 and 1,135 um; 129 um
      - 46.9 and 42.9 um; 17.2 um
-   * - Ports whose cell is not a buffer
-     - 12
+   * - Ports whose cell is not a buffer by the library
+     - 10
      - 0
-     - 11
+     - 8
      - 0
    * - Block's own net at a pin, largest input and output; median
      - 220.0 and 89.8 fF; 17.5 fF
@@ -187,8 +188,8 @@ products fed by ``beat_distance``. On the worst path the v bank's read
 capture register drove the gather through a pair of sg13g2_inv_1 that area
 recovery had left on 84 and 83 fF of wire, 1.06 ns between them. The
 change's own timing read +0.42 and +0.46 ns before routing, and the
-sign-off command +0.424 and +0.575 ns after. ``spc8`` gained most at its
-worst path, which the margin of 0.46 ns took in.
+sign-off command +0.424 and +0.575 ns after. At ``spc8`` the margin of
+0.46 ns took in the worst paths as well, which rose from +0.443 ns.
 
 The clock tree is unchanged, so skew and insertion are those of release
 1.2. The IR drop of ``spc`` now peaks at the new input buffer of
@@ -210,7 +211,7 @@ Interfaces
 bist, and shift for the scan ports) and the worst hold at the fast corner
 over all modes, from and to each group of ports, on both layouts with the
 sign-off command's extractions. Every budget keeps passing. The inputs lost
-0.1 to 0.3 ns of setup to the new buffers and the longer nets behind them.
+up to 0.37 ns of setup to the new buffers and the longer nets behind them.
 
 .. list-table::
    :header-rows: 1

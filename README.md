@@ -93,7 +93,7 @@ one register short while the blocks that it covers hold BYPASS, nor a
 consistent renumbering of the three blocks. The new input buffers at the
 west edge raised the worst Metal1 supply segments of `spc` by about 4
 points and moved its worst IR-drop pin there, within the limits. The inputs
-lost 0.1 to 0.3 ns of setup to the new buffers, and the output hold of the
+lost up to 0.37 ns of setup to the new buffers, and the output hold of the
 results fell by about 0.01 ns, all within the budgets (run record ECO 1,
 section Interfaces).
 
