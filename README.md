@@ -22,8 +22,8 @@ on the routed databases of release 1.2, which `make` rebuilds unchanged
 first (run record ECO 1). Every signal port now meets a buffer of its own
 within 50 um of its pin, each output buffer sized for the hand-off model's
 largest load, and `spc`'s setup slack is restored from +0.188 to +0.424 ns
-by sizing and buffering. The clock tree, pins, outline and logic are those
-of release 1.2. `make signoff` signs off each level's change configuration,
+by sizing and buffering. The clock tree, pins and outline are those of
+release 1.2, and the logic differs only in sizes and buffers. `make signoff` signs off each level's change configuration,
 `signoff/spc-eco1.toml` and `signoff/spc8-eco1.toml`, with its frozen table
 and the change's goals, and builds the hand-off views from the change's
 layout. A clean clone of 012ac41 ran `make signoff SIGNOFF_ARGS=--record`
