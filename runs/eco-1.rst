@@ -28,8 +28,10 @@ the gather's ``beat_distance``, kept +0.188 ns.
 Plan
 ----
 
-The change's targets were set from this plan before the first run of either
-configuration, and stand as goals in both:
+The change's targets were set from this plan before the first sign-off run
+of either configuration, after the script's trials at ``spc`` in a scratch
+results folder (runs eco1-trial-manhattan-spc and eco1-trial-spc), and stand
+as goals in both:
 
 =====================  ==========  =========================================
 Figure                 Bound       Reason
