@@ -305,13 +305,14 @@ PORT_SLEW_NS  := 1.0
 PORT_LOADS_PF := * 0.3 tdo 0.6 scan_out[0] 0.6
 PORT_CHECK_DEF ?= $(FINAL_DEF)
 PORT_CHECK_REPORT ?= $(OWN)/port_buffers.tsv
+PORT_CHECK_SPEF ?= $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: port-buffers port-check
 port-check:
 	PORT_DEF=$(PORT_CHECK_DEF) PORT_LEFS="$(FLOW_LEFS)" PORT_LIBS="$(SLOW_LIBS)" PORT_SDC=constraints/spc_func.sdc \
-	  PORT_SPEF=$(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef PORT_REPORT=$(PORT_CHECK_REPORT) \
+	  PORT_SPEF=$(PORT_CHECK_SPEF) PORT_REPORT=$(PORT_CHECK_REPORT) \
 	  PORT_REACH=$(PORT_REACH_UM) PORT_SLEW=$(PORT_SLEW_NS) PORT_LOADS="$(PORT_LOADS_PF)" \
 	  PORT_KEY=$(LEVEL)/port-buffers PORT_PENDING=signoff/pending \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/port_buffers.tcl
@@ -323,6 +324,17 @@ $(STAMPS)/port-buffers: final-layout $(STAMPS)/signoff-full FORCE
 	  grep '^PASS\|^FAIL\|^OPEN\|^INFO\|^Error' $(OWN)/port_buffers.log; exit $$status; }, \
 	  $(FINAL_DEF) $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef constraints/spc_func.sdc $(PENDING) scripts/port_buffers.tcl, \
 	  $(OWN)/port_buffers.tsv)
+
+# every port of the release layout as the port check reads it, with the extraction that the change
+# starts from, as a table for the run record ECO 1; outside ci and signoff, and it fails only when
+# the check cannot run
+.PHONY: release-ports
+release-ports:
+	mkdir -p $(OWN) && $(MAKE) --no-print-directory port-check PORT_CHECK_DEF=$(RELEASE_DEF) \
+	  PORT_CHECK_REPORT=$(OWN)/port_buffers_release.tsv PORT_CHECK_SPEF=$(SIGNOFF_START)/parasitics/slow_1p08V_125C.spef \
+	  > $(OWN)/port_buffers_release.log 2>&1; grep '^port buffers:' $(OWN)/port_buffers_release.log
+	python3 scripts/port_table.py --table $(OWN)/port_buffers_release.tsv --level $(LEVEL) \
+	  --layout "layout of release 1.2 (run release-1.2-$(LEVEL))" --out runs/eco-1-ports-$(LEVEL).rst
 
 # worst slack of each interface on the release layout and on the change's, setup at the slow corner
 # and hold at the fast one, in every mode, for the run record ECO 1; outside ci and signoff

@@ -307,6 +307,14 @@ site beyond 50 um for a macro or a keep-out. The clock pins drive the roots
 of their trees: ``clk`` 152.9 um from its pin at both levels, ``ring_clk``
 34.2 and 16.9 um, ``tck`` 58.2 and 35.4 um at ``spc`` and ``spc8``.
 
+The ports of release 1.2, as ``make release-ports`` reads them with the port
+check on each level's release layout and the extraction that the change
+starts from:
+
+.. include:: eco-1-ports-spc.rst
+
+.. include:: eco-1-ports-spc8.rst
+
 Not run
 -------
 

@@ -51,6 +51,7 @@ documents, the integration tables, the layout pictures and one comment in
 | Latency | 32 + 64 / lanes cycles; 40 for `spc8` | 44 | 36 | bench `test=latency` |
 | Latency with 16 and 32 clusters in window (D1) | the same bound | 48 | 40 | `make signoff-start`, `make eco` | the sign-off command's slack check on the level's release layout, whose extraction the change reads, and the change itself (`eco/eco1.tcl`), which writes its layout to the flow's results folder `eco1` |
 | `make port-buffers` | every port's buffer, its distance from the pin and the output's transition at the model's largest load, on the change's layout |
+| `make release-ports` | the port check's table of every port on the level's release 1.2 layout, `runs/eco-1-ports-LEVEL.rst`, outside CI |
 | `make interface-slack` | the worst setup and hold of each interface on the release layout and on the change's, outside CI |
 | `make dense-bench` |
 | Interval, two candidates over a 16-cluster region (D2) | as stated, 16 | 16 | 16 | `make signoff-start`, `make eco` | the sign-off command's slack check on the level's release layout, whose extraction the change reads, and the change itself (`eco/eco1.tcl`), which writes its layout to the flow's results folder `eco1` |
