@@ -102,7 +102,7 @@ section Interfaces).
 
 | Command | What it does |
 |---|---|
-| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; the overflow check of the last global route; netlist simulations, the chained BIST replay on the RTL too, each with its short and long offsets; a reading of the change's configuration (15 minutes 32 seconds on commit bd4c204 with nothing else running, and 16 minutes 31 seconds on commit 012ac41 with both release runs beside it) |
+| `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; the overflow check of the last global route; netlist simulations, the chained BIST replay on the RTL too, each with its short and long offsets; a reading of the change's configuration (15 minutes 30 seconds on commit a9295b3 with nothing else running, and 16 minutes 31 seconds on commit 012ac41 with both release runs beside it) |
 | `make signoff` | both levels side by side from the sources to the release 1.2 layout, engineering change 1 on it, the whole sign-off of the change's configuration, the project's own checks, the hand-off views of both levels from the change's layout and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (72 minutes from a clean clone for release 1.3) |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make signoff-start`, `make eco` | the sign-off command's slack check on the level's release layout, whose extraction the change reads, and the change itself (`eco/eco1.tcl`), which writes its layout to the flow's results folder `eco1` |
