@@ -32,8 +32,9 @@ check passed, and each check failed on its broken input (14 of 14 for each
 level). `signoff run --release` then passed on both change configurations
 with nothing open (run record Release 1.3). The figures come from runs
 release-1.3-spc and release-1.3-spc8. The commits after 012ac41 change
-documents, the integration tables, the layout pictures and one comment in
-`eco/eco1.mk`, which reruns the change on the next `make signoff`.
+documents, the integration tables, the layout pictures, the report target
+`make release-ports` and one comment in `eco/eco1.mk`, which reruns the
+change on the next `make signoff`.
 
 | Target | Specification | `spc` | `spc8` | Check |
 |---|---|---|---|---|
