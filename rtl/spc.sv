@@ -239,6 +239,7 @@ module spc #(
     .configured    (configured),
     .hold          (hold),
     .flush         (flush),
+    .bist_pending  (start_pending),
     .bist_active   (bist_active),
     .shadow_load   (shadow_load),
     .bist_done     (bist_done),

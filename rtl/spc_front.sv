@@ -18,6 +18,7 @@ module spc_front (
   input  logic                  configured,
   input  logic                  hold,
   input  logic                  flush,
+  input  logic                  bist_pending,
   input  logic                  bist_active,
   input  logic                  shadow_load,
   input  logic                  bist_done,
@@ -94,6 +95,7 @@ module spc_front (
   logic [15:0] u_tag;
   logic [15:0] v_tag;
   logic [15:0] cand_tag;
+  logic [15:0] newest_tag;
 
   spc_tag_extend u_tag_extend (
     .clk          (clk),
@@ -106,7 +108,8 @@ module spc_front (
     .cand_tag     (cand_data_q[47:40]),
     .u_extended   (u_tag),
     .v_extended   (v_tag),
-    .cand_extended(cand_tag)
+    .cand_extended(cand_tag),
+    .newest_tag   (newest_tag)
   );
 
   // loaders
@@ -117,6 +120,7 @@ module spc_front (
   logic [1:0][7:0]            slot_closed;
   logic [1:0][7:0]            slot_lost;
   logic [1:0][7:0][15:0]      slot_tag;
+  logic [1:0][7:0]            slot_stale;
   logic [1:0][7:0][5:0][5:0]  slot_count;
   logic [1:0][7:0]            slot_touch;
   logic [1:0][7:0]            busy;
@@ -131,7 +135,9 @@ module spc_front (
     .cluster_word (clus_u_data_q),
     .cluster_tag  (u_tag),
     .bound        (consts.bound_u),
+    .newest_tag   (newest_tag),
     .configured   (configured),
+    .bist_pending (bist_pending),
     .bist_active  (bist_active),
     .shadow_load  (shadow_load),
     .bist_done    (bist_done),
@@ -143,6 +149,7 @@ module spc_front (
     .slot_closed  (slot_closed[0]),
     .slot_lost    (slot_lost[0]),
     .slot_tag     (slot_tag[0]),
+    .slot_stale   (slot_stale[0]),
     .slot_count   (slot_count[0]),
     .slot_touch   (slot_touch[0]),
     .dropped      (dropped[0])
@@ -157,7 +164,9 @@ module spc_front (
     .cluster_word (clus_v_data_q),
     .cluster_tag  (v_tag),
     .bound        (consts.bound_v),
+    .newest_tag   (newest_tag),
     .configured   (configured),
+    .bist_pending (bist_pending),
     .bist_active  (bist_active),
     .shadow_load  (shadow_load),
     .bist_done    (bist_done),
@@ -169,6 +178,7 @@ module spc_front (
     .slot_closed  (slot_closed[1]),
     .slot_lost    (slot_lost[1]),
     .slot_tag     (slot_tag[1]),
+    .slot_stale   (slot_stale[1]),
     .slot_count   (slot_count[1]),
     .slot_touch   (slot_touch[1]),
     .dropped      (dropped[1])
@@ -278,12 +288,14 @@ module spc_front (
     .u_slot_closed    (slot_closed[0]),
     .u_slot_lost      (slot_lost[0]),
     .u_slot_tag       (slot_tag[0]),
+    .u_slot_stale     (slot_stale[0]),
     .u_slot_count     (slot_count[0]),
     .u_slot_touch     (slot_touch[0]),
     .v_slot_used      (slot_used[1]),
     .v_slot_closed    (slot_closed[1]),
     .v_slot_lost      (slot_lost[1]),
     .v_slot_tag       (slot_tag[1]),
+    .v_slot_stale     (slot_stale[1]),
     .v_slot_count     (slot_count[1]),
     .v_slot_touch     (slot_touch[1]),
     .busy             (window_busy),

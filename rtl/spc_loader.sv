@@ -8,8 +8,10 @@ module spc_loader (
   input  logic [31:0]           cluster_word,
   input  logic [15:0]           cluster_tag,
   input  logic [4:0][15:0]      bound,
+  input  logic [15:0]           newest_tag,
 
   input  logic                  configured,
+  input  logic                  bist_pending,
   input  logic                  bist_active,
   input  logic                  shadow_load,
   input  logic                  bist_done,
@@ -23,6 +25,7 @@ module spc_loader (
   output logic [7:0]            slot_closed,
   output logic [7:0]            slot_lost,
   output logic [7:0][15:0]      slot_tag,
+  output logic [7:0]            slot_stale,
   output logic [7:0][5:0][5:0]  slot_count,
   output logic [7:0]            slot_touch,
 
@@ -74,6 +77,7 @@ module spc_loader (
   // slot state
   logic [7:0][1:0]      state;
   logic [7:0][15:0]     tag;
+  logic [7:0]           stale;
   logic [7:0][5:0][5:0] count;
   logic                 drop_mode;
 
@@ -93,7 +97,7 @@ module spc_loader (
   logic normal;
 
   assign present    = stage_valid || stage_eoe;
-  assign blocked    = !configured || bist_active || shadow_load || bist_done;
+  assign blocked    = !configured || bist_pending || bist_active || shadow_load || bist_done;
   assign leave_drop = present && stage_eoe && drop_mode && !blocked;
   assign normal     = present && !drop_mode && !blocked;
 
@@ -107,7 +111,7 @@ module spc_loader (
   logic close;
 
   assign tag_same  = tag_now == stage_tag;
-  assign tag_older = newer(stage_tag, tag_now);
+  assign tag_older = stale[slot] || newer(stage_tag, tag_now);
   assign open_slot = normal && ((state_now == FREE) || (tag_older && !busy[slot]));
   assign lose_slot = normal && (state_now != FREE) && tag_older && busy[slot];
   assign fill_slot = normal && (state_now == OPEN) && tag_same;
@@ -139,12 +143,28 @@ module spc_loader (
     end
   end
 
+  // A tag that has fallen far behind the newest would read as newer once the
+  // distance passes half the tag range, so it is flagged before then and
+  // judged older than every other tag.
+  logic [7:0][15:0] behind;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      behind[j] = newest_tag - tag[j];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
       tag   <= '0;
+      stale <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
+        if (behind[j][15:14] != 2'b00) begin
+          stale[j] <= 1'b1;
+        end
+
         if (bist_done) begin
           state[j] <= FREE;
         end else if (shadow_load) begin
@@ -152,17 +172,20 @@ module spc_loader (
             state[j] <= LOST;
           end
         end else if (leave_drop) begin
-          if ((state[j] == FREE) || !newer(tag[j], stage_tag)) begin
+          if ((state[j] == FREE) || stale[j] || !newer(tag[j], stage_tag)) begin
             state[j] <= LOST;
             tag[j]   <= lost_tag[j];
+            stale[j] <= 1'b0;
           end
         end else if (slot == 3'(j)) begin
           if (open_slot) begin
             state[j] <= close ? CLOSED : OPEN;
             tag[j]   <= stage_tag;
+            stale[j] <= 1'b0;
           end else if (lose_slot) begin
             state[j] <= LOST;
             tag[j]   <= stage_tag;
+            stale[j] <= 1'b0;
           end else if (close) begin
             state[j] <= CLOSED;
           end
@@ -229,6 +252,7 @@ module spc_loader (
   end
 
   assign slot_tag   = tag;
+  assign slot_stale = stale;
   assign slot_count = count;
 
   // slots that may change on this edge

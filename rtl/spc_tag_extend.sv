@@ -11,7 +11,8 @@ module spc_tag_extend (
 
   output logic [15:0] u_extended,
   output logic [15:0] v_extended,
-  output logic [15:0] cand_extended
+  output logic [15:0] cand_extended,
+  output logic [15:0] newest_tag
 );
 
   logic        newest_valid;
@@ -83,5 +84,7 @@ module spc_tag_extend (
       newest       <= newest_next;
     end
   end
+
+  assign newest_tag = newest;
 
 endmodule

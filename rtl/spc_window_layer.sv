@@ -16,6 +16,7 @@ module spc_window_layer (
   input  logic [7:0]            slot_closed,
   input  logic [7:0]            slot_lost,
   input  logic [7:0][15:0]      slot_tag,
+  input  logic [7:0]            slot_stale,
   input  logic [7:0][5:0][5:0]  slot_count,
 
   input  logic                  capture,
@@ -45,7 +46,7 @@ module spc_window_layer (
 
   assign slot      = head_tag[2:0];
   assign tag_same  = slot_tag[slot] == head_tag;
-  assign tag_ahead = newer(slot_tag[slot], head_tag);
+  assign tag_ahead = !slot_stale[slot] && newer(slot_tag[slot], head_tag);
 
   // window multiply
   logic signed [27:0] product;
