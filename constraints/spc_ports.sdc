@@ -67,8 +67,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # update acknowledge into the ring synchronizer
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# bist start request and status acknowledge into core synchronizers, with MBIST_CTRL held under the request
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# bist start request into the core synchronizer, with MBIST_CTRL held under the request, both launched on
+# the falling edge of tck in Update-DR
+set_max_delay 7.5 -ignore_clock_latency -fall_from [get_clocks tck] -to [get_clocks clk]
+# status acknowledge into the core synchronizer, launched on the rising edge
+set_max_delay 7.5 -ignore_clock_latency -rise_from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # status request and bist start acknowledge into tap synchronizers, with the status holding register held under the request
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -79,15 +79,21 @@ module spc_tap (
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       ir_shift <= '0;
-      ir       <= IrBypass;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: ir <= IrBypass;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        ir <= ir_shift;
-        default:          ;
-      endcase
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // update and reset on the falling edge, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      ir <= IrBypass;
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IrBypass;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -152,8 +158,7 @@ module spc_tap (
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      dr_shift     <= '0;
-      bist_request <= 1'b0;
+      dr_shift <= '0;
     end else begin
       case (state)
         CAPTURE_DR: begin
@@ -174,18 +179,27 @@ module spc_tap (
         end
         default: ;
       endcase
+    end
+  end
 
-      if (bist_request && ack_sync) begin
-        bist_request <= 1'b0;
-      end else if (state == UPDATE_DR && ir == IrMbistCtrl && !link_busy) begin
-        bist_request <= dr_shift[15];
-      end
+  // MBIST_CTRL and the start request update on the falling edge in Update-DR
+  logic mbist_update;
+
+  assign mbist_update = (state == UPDATE_DR) && (ir == IrMbistCtrl) && !link_busy;
+
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+    end else if (bist_request && ack_sync) begin
+      bist_request <= 1'b0;
+    end else if (mbist_update) begin
+      bist_request <= dr_shift[15];
     end
   end
 
   // no reset: the core may still be copying it when trst_n asserts
-  always_ff @(posedge tck) begin
-    if (state == UPDATE_DR && ir == IrMbistCtrl && !link_busy) begin
+  always_ff @(negedge tck) begin
+    if (mbist_update) begin
       mbist_ctrl <= dr_shift[15:0];
     end
   end
