@@ -142,7 +142,9 @@ clock arrival at the registers.
      - in
      - 1
      - static
-     - Scan test mode: reset synchronizers pass their pins through
+     - Scan test mode: reset synchronizers pass their pins through. For scan
+       test only; the block's function with ``test_mode`` high is not
+       specified
    * - ``scan_en``
      - in
      - 1
@@ -163,7 +165,8 @@ The candidate interface is valid/ready: a candidate is taken on each rising
 edge of ``clk`` at which both ``cand_valid`` and ``cand_ready`` are high.
 ``cand_ready`` does not depend on ``cand_valid`` in the same cycle. It is low
 during ``rst_n``, while the block is not configured, while a shadow load or a
-BIST start is being served and while the queue is full.
+BIST start is being served and while the queue is full. Otherwise it is high,
+at the latest one cycle after the last of these ends.
 
 Register ring
 -------------
@@ -384,6 +387,8 @@ Requests that meet
      - Served after it
    * - ``ring_update`` edge or ``ring_shift_en`` while the ring is busy
      - Ignored
+   * - ``ring_update`` edge and ``ring_shift_en`` on one edge, ring idle
+     - The bit is shifted in, and the load copies the shifted ring
    * - MBIST_CTRL update while a start is pending or running
      - Ignored; the register keeps its value
    * - Status transfer and Capture-DR on one ``tck`` edge

@@ -169,10 +169,13 @@ same base:
 - N then becomes the newest of B and the extended tags, and valid.
 
 Extended tag A is newer than B when (A - B) mod 65,536 lies in 1 to 32,767.
-All age comparisons below use this rule. Tags of dropped clusters and of
-ignored ends of event update N too, so both streams and the candidates keep
-one numbering through resets, BIST runs and shadow loads. The streams must
-not run more than 127 events apart from each other or from the candidates.
+A slot's tag becomes stale once N is 16,384 or more events ahead of it, and
+stays stale until the slot takes a new tag. A stale tag is older than every
+other tag, so a slot residue may go unused for any number of events. All age
+comparisons below use these rules. Tags of dropped clusters and of ignored
+ends of event update N too, so both streams and the candidates keep one
+numbering through resets, BIST runs and shadow loads. Every presented tag
+must lie within 127 events of N, before or after it.
 
 Slots
 ~~~~~
@@ -213,9 +216,12 @@ cluster for a region that already holds 32 clusters of the event is dropped.
 A cluster and an end of event on the same cycle are handled in that order.
 
 A loader also drops every cluster while the core is not configured, while a
-BIST run is pending or running, and while it is in drop mode. While the core
-is not configured and while a BIST run is pending or running, ends of event
-are ignored too, apart from their tags. A core reset,
+BIST run is pending (from the core's acknowledge of the start) or running,
+and while it is in drop mode. While the core is not configured and while a
+BIST run is pending or running, ends of event are ignored too, apart from
+their tags. Whether a cluster sampled within three cycles of ``cand_ready``
+falling for a BIST start, or in the last three cycles before a shadow load,
+is stored or dropped is free. A core reset,
 the end of a BIST run and every shadow load put both loaders into drop mode.
 A loader leaves drop mode at the first end of event that it sees, whose
 cluster (if any) is dropped too. With F the extended tag of that end of
@@ -324,8 +330,9 @@ gather fills one buffer of a three-buffer height store while the pair lanes
 read another, and the third is taken by the next candidate that passes the
 event check. Each u height is broadcast to all lanes. Lane k scores it
 against v height k, or against v height k + ``LANES`` in the u height's
-second cycle when ``LANES`` is 4, so a candidate takes 64 / ``LANES`` lane
-cycles. At the peak load (back-to-back candidates,
+second cycle when ``LANES`` is 4, so a candidate takes nu x ceil(nv /
+``LANES``) lane cycles, at least one, which is 64 / ``LANES`` with eight
+clusters per layer. At the peak load (back-to-back candidates,
 eight clusters per layer and event, both cluster streams writing every
 cycle), the block accepts one candidate every 64 / ``LANES`` cycles.
 
@@ -342,7 +349,9 @@ The latency is counted from the clock edge that accepts a candidate
 (``cand_valid`` and ``cand_ready`` high) to the edge that samples its result
 (``res_valid`` high). With an empty queue, both events closed before the
 candidate arrives and every stored cluster in window, it is at most
-32 + 64 / ``LANES`` cycles: 40 at ``LANES`` = 8 and 48 at ``LANES`` = 4. The
+32 + 64 / ``LANES`` cycles: 40 at ``LANES`` = 8 and 48 at ``LANES`` = 4. Any
+other window of a candidate that enters an empty queue, with both events
+closed, takes at most 52 + 64 / ``LANES`` cycles. The
 table below is the plan's budget at 8 lanes, for eight clusters per layer.
 With more clusters in window the reads end four indices after the eighth
 kept cluster, so a window of 16 or 32 clusters in one region takes four
@@ -544,8 +553,9 @@ sets the configured flag, marks every stored event lost and puts both loaders
 into drop mode.
 
 Candidates still in the queue stay there and are checked after the load.
-Clusters that arrive while the load is pending are stored as usual and lost
-at the load with the other stored events, so a queued candidate whose event
+Clusters that arrive while the load is pending are stored as usual, apart
+from the last three cycles before the load (section Slots), and lost at the
+load with the other stored events, so a queued candidate whose event
 was stored, in whole or in part, before the load gets an all-invalid result.
 Results leave in acceptance order as always.
 
@@ -556,13 +566,14 @@ raise ``ring_update`` again before the 40th rising edge of ``ring_clk`` after
 the ``ring_update`` edge. The longest wait is derived in Shadow load wait
 below.
 
-BIST start. An Update-DR of MBIST_CTRL with bit 15 set raises the request
-when the link is idle; otherwise the update is ignored and MBIST_CTRL keeps
-its value. The core acknowledges at once, holds ``cand_ready`` low, lets the
-candidates that have passed the event check finish with their results,
-removes every other candidate from the queue without a result (counting each
-in the discarded-candidate counter) and then runs the test. The acknowledge
-stays high until the run has ended.
+BIST start. An Update-DR of MBIST_CTRL with bit 15 set raises the request on
+the falling edge of ``tck`` in Update-DR when the link is idle; otherwise
+the update is ignored and MBIST_CTRL keeps its value. The core acknowledges
+at once, holds ``cand_ready`` low, lets the candidates that have passed the
+event check finish with their results, removes every other candidate from
+the queue without a result (counting each in the discarded-candidate
+counter) and then runs the test. The acknowledge stays high until the run
+has ended.
 
 Status. The core sends its status continuously: whenever the link is idle it
 captures the BIST status and the error counters into a holding register and

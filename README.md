@@ -50,15 +50,8 @@ change on the next `make signoff`.
 | Pair lanes | 4 to 16; 8 for `spc8` | 4 | 8 | bench |
 | Candidate interval | 64 / lanes cycles; 8 for `spc8` (16.6 M/s) | 16 | 8 (16.7 M/s) | bench `test=workload` |
 | Latency | 32 + 64 / lanes cycles; 40 for `spc8` | 44 | 36 | bench `test=latency` |
-| Latency with 16 and 32 clusters in window (D1) | the same bound | 48 | 40 | `make signoff-start`, `make eco` | the sign-off command's slack check on the level's release layout, whose extraction the change reads, and the change itself (`eco/eco1.tcl`), which writes its layout to the flow's results folder `eco1` |
-| `make port-buffers` | every port's buffer, its distance from the pin and the output's transition at the model's largest load, on the change's layout |
-| `make release-ports` | the port check's table of every port on the level's release 1.2 layout, `runs/eco-1-ports-LEVEL.rst`, outside CI |
-| `make interface-slack` | the worst setup and hold of each interface on the release layout and on the change's, outside CI |
-| `make dense-bench` |
-| Interval, two candidates over a 16-cluster region (D2) | as stated, 16 | 16 | 16 | `make signoff-start`, `make eco` | the sign-off command's slack check on the level's release layout, whose extraction the change reads, and the change itself (`eco/eco1.tcl`), which writes its layout to the flow's results folder `eco1` |
-| `make port-buffers` | every port's buffer, its distance from the pin and the output's transition at the model's largest load, on the change's layout |
-| `make interface-slack` | the worst setup and hold of each interface on the release layout and on the change's, outside CI |
-| `make dense-bench` |
+| Latency with 16 and 32 clusters in window (D1) | the same bound | 48 | 40 | `make dense-bench` |
+| Interval, two candidates over a 16-cluster region (D2) | as stated, 16 | 16 | 16 | `make dense-bench` |
 | Register ring free after `ring_update` (R15, R18), one and eight clusters in window | by the 40th `ring_clk` edge | 18, 21 | 18, 19 | bench `test=ring_wait` |
 | Cells at synthesis | 62,000 at most | 46,371 | 56,025 | sign-off (size) |
 | Outline, utilization | 1.4:1, 51% to 52% routed | 2,566.2 x 1,833 um, 51.87% | 2,676.00 x 1,911.42 um, 51.43% | `make routed-floorplan` |
