@@ -802,7 +802,10 @@ in the pipelines is clear and the shadow constants and configured flag are
 kept. The loaders are in drop mode. The status shows done, the any-fail bit
 (the OR of the fail bits) and one fail bit per macro; done is cleared when a
 run starts. A full run of all 14 macros takes 4 x 2 x 10 x 256 accesses plus
-a few cycles per element, about 20,600 core cycles or 155 us.
+a few cycles per group. It ends, and ``cand_ready`` rises again unless a
+shadow load follows, 20,522 core cycles (153.9 us) after ``cand_ready`` falls
+or 20,521 cycles after the edge that samples the last result of the
+candidates that had passed the event check, whichever is later.
 
 Macro numbering (for MBIST_CTRL and MBIST_STATUS): 0 to 5 are the u banks of
 regions 0 to 5, 6 to 11 the v banks of regions 0 to 5, 12 the queue macro
