@@ -95,7 +95,7 @@ module spc_front (
   logic [15:0] u_tag;
   logic [15:0] v_tag;
   logic [15:0] cand_tag;
-  logic [15:0] newest_tag;
+  logic [2:0]  newest_block;
 
   spc_tag_extend u_tag_extend (
     .clk          (clk),
@@ -109,7 +109,7 @@ module spc_front (
     .u_extended   (u_tag),
     .v_extended   (v_tag),
     .cand_extended(cand_tag),
-    .newest_tag   (newest_tag)
+    .newest_block (newest_block)
   );
 
   // loaders
@@ -135,7 +135,7 @@ module spc_front (
     .cluster_word (clus_u_data_q),
     .cluster_tag  (u_tag),
     .bound        (consts.bound_u),
-    .newest_tag   (newest_tag),
+    .newest_block (newest_block),
     .configured   (configured),
     .bist_pending (bist_pending),
     .bist_active  (bist_active),
@@ -164,7 +164,7 @@ module spc_front (
     .cluster_word (clus_v_data_q),
     .cluster_tag  (v_tag),
     .bound        (consts.bound_v),
-    .newest_tag   (newest_tag),
+    .newest_block (newest_block),
     .configured   (configured),
     .bist_pending (bist_pending),
     .bist_active  (bist_active),

@@ -8,7 +8,7 @@ module spc_loader (
   input  logic [31:0]           cluster_word,
   input  logic [15:0]           cluster_tag,
   input  logic [4:0][15:0]      bound,
-  input  logic [15:0]           newest_tag,
+  input  logic [2:0]            newest_block,
 
   input  logic                  configured,
   input  logic                  bist_pending,
@@ -144,13 +144,21 @@ module spc_loader (
   end
 
   // A tag that has fallen far behind the newest would read as newer once the
-  // distance passes half the tag range, so it is flagged before then and
-  // judged older than every other tag.
-  logic [7:0][15:0] behind;
+  // distance passes half the tag range. One slot a cycle is checked against the
+  // newest tag's block of 8,192 events, so a tag is flagged stale between 8,193
+  // and 17,400 events behind it and is then judged older than every other tag.
+  logic [2:0] sweep;
+  logic [2:0] blocks_behind;
+  logic       sweep_stale;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      behind[j] = newest_tag - tag[j];
+  assign blocks_behind = newest_block - tag[sweep][15:13];
+  assign sweep_stale   = blocks_behind >= 3'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep <= '0;
+    end else begin
+      sweep <= sweep + 3'd1;
     end
   end
 
@@ -161,7 +169,7 @@ module spc_loader (
       stale <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
-        if (behind[j][15:14] != 2'b00) begin
+        if ((sweep == 3'(j)) && sweep_stale) begin
           stale[j] <= 1'b1;
         end
 

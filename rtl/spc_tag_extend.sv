@@ -12,7 +12,7 @@ module spc_tag_extend (
   output logic [15:0] u_extended,
   output logic [15:0] v_extended,
   output logic [15:0] cand_extended,
-  output logic [15:0] newest_tag
+  output logic [2:0]  newest_block
 );
 
   logic        newest_valid;
@@ -85,6 +85,7 @@ module spc_tag_extend (
     end
   end
 
-  assign newest_tag = newest;
+  // block of 8,192 events that the newest tag lies in
+  assign newest_block = newest[15:13];
 
 endmodule
