@@ -205,7 +205,7 @@ VIEW_STEPS_spc8 := views views-timing
 signoff-steps: dense-bench final-layout grt-overflow signoff-full port-buffers equiv-final final-netsim clock-tree clock-trunk supply-em bist-power \
 	routed-floorplan $(VIEW_STEPS_$(LEVEL)) $(if $(VIEW_STEPS_$(LEVEL)),views-bad) bad-inputs
 
-# the level's own layout, release 1.2, and its timing by the sign-off command, whose extraction the
+# the level's own routed layout from the flow, and its timing by the sign-off command, whose extraction the
 # change reads
 .PHONY: release-layout signoff-start eco
 release-layout: $(STAMPS)/layout
@@ -334,7 +334,7 @@ release-ports:
 	  PORT_CHECK_REPORT=$(OWN)/port_buffers_release.tsv PORT_CHECK_SPEF=$(SIGNOFF_START)/parasitics/slow_1p08V_125C.spef \
 	  > $(OWN)/port_buffers_release.log 2>&1; grep '^port buffers:' $(OWN)/port_buffers_release.log
 	python3 scripts/port_table.py --table $(OWN)/port_buffers_release.tsv --level $(LEVEL) \
-	  --layout "layout of release 1.2 (run release-1.2-$(LEVEL))" --out runs/eco-1-ports-$(LEVEL).rst
+	  --layout "routed layout before the change, commit $$(git rev-parse --short HEAD)" --out runs/eco-1-ports-$(LEVEL).rst
 
 # worst slack of each interface on the release layout and on the change's, setup at the slow corner
 # and hold at the fast one, in every mode, for the run record ECO 1; outside ci and signoff

@@ -1,6 +1,6 @@
 # engineering change 1: settings of eco/eco1.tcl, the same at both levels but for the setup margin
 
-# the routed database of release 1.2, from the change's own results folder
+# the level's routed database from the flow, seen from the change's own results folder
 export ECO_START_ODB = ../base/6_final.odb
 export ECO_START_SDC = ../base/6_final.sdc
 

@@ -1,4 +1,4 @@
-# Engineering change 1 on the routed database of release 1.2. Every signal port gets a buffer of
+# Engineering change 1 on the level's routed database from the flow. Every signal port gets a buffer of
 # its own beside its pin, and setup slack is restored by sizing and buffering. Cells that the
 # change does not size keep their places, and only the nets that it touches are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl

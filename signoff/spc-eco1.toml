@@ -1,6 +1,6 @@
 include = "signoff/spc.common.toml"
 
-# engineering change 1 on the routed layout of release 1.2
+# engineering change 1 on the level's routed layout from the flow
 [files]
 def = "build/spc/flow/results/ihp-sg13g2/spc/eco1/6_final.def"
 gds = "build/spc/flow/results/ihp-sg13g2/spc/eco1/6_final.gds"
