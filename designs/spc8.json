@@ -66,6 +66,7 @@
       "+test=reset_ring,reset_tap",
       "+test=aliasing",
       "+test=slots",
+      "+test=bist_pending",
       "+test=tap_update",
       "+test=slot_age",
       "+test=reset_all,random +seed=1"
