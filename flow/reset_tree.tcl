@@ -246,3 +246,6 @@ foreach inst $::reset_tree_cells {
 if {[info exists ::env(RESET_TREE_TOOL_TCL)]} {
   source $::env(RESET_TREE_TOOL_TCL)
 }
+
+# port buffers at their pins
+source [file join [file dirname [info script]] port_places.tcl]
