@@ -58,17 +58,14 @@
       "+test=workload",
       "+test=latency",
       "+test=result_order",
-      "+test=bist",
+      "+test=bist,bist_pending",
       "+test=bist_fault +stuck_macro=u_queue.g_macro[1]",
       "+test=ring_update",
       "+test=ring_wait",
       "+test=reset_core",
-      "+test=reset_ring,reset_tap",
+      "+test=reset_ring,reset_tap,tap_update",
       "+test=aliasing",
-      "+test=slots",
-      "+test=bist_pending",
-      "+test=tap_update",
-      "+test=slot_age",
+      "+test=slots,slot_age",
       "+test=reset_all,random +seed=1"
     ]
   },
