@@ -43,7 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="the project's sign-off configuration")
     parser.add_argument("--peak-report", required=True, help="report.json of the whole sign-off run")
-    parser.add_argument("--run", default="test=bist")
+    parser.add_argument("--run", default="test=bist,bist_pending")
     parser.add_argument("--out", required=True, help="folder for the configuration and the power run")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--pending", default="signoff/pending", help="open items; rows whose key has no colon")

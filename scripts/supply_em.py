@@ -300,8 +300,10 @@ def check_net(net, rows, layout, wires, cuts, widths, pitches, limits, cut_betwe
             # a segment inside standard cells' own supply pins is the library's, and is listed apart
             pins = list(cell_pin_shapes(layout, net, layer0, a))
             whole = [min(box[2] - box[0], box[3] - box[1]) for box in pins if inside(box, a) and inside(box, b)]
-            grid = [entry[0] for entry in containing(wire_grids.get(layer0, {}), *b)]
-            ends = [any(inside(box, point) for box in pins + grid) for point in (a, b)]
+            # each end in a cell pin found from that end, or on the grid
+            ends = [any(inside(box, point) for box in list(cell_pin_shapes(layout, net, layer0, point))
+                        + [entry[0] for entry in containing(wire_grids.get(layer0, {}), *point)])
+                    for point in (a, b)]
             if whole:
                 kind, best = "cell pin", max(whole)
             elif all(ends):
