@@ -115,19 +115,19 @@ def slow_clock_buffer(text):
     def tree_cell(inst):
         return re.search(r"^    - " + re.escape(inst) + r" (sg13g2_(buf|inv)_(\d+)) ", text, re.M)
 
-    net = "clknet_1_0_0_clk"
-    for _ in range(20):
+    # nets in the order of their depth below the trunk, the first that branches to a buffer taken
+    waiting = ["clknet_1_0_0_clk"]
+    for _ in range(200):
+        if not waiting:
+            raise Broken("no branch of the tree below clknet_1_0_0_clk feeds a buffer")
+        net = waiting.pop(0)
         cells = [cell for cell in map(tree_cell, loads(net)) if cell]
-        if not cells:
-            raise Broken(f"no buffer or inverter on {net}")
-        if len(cells) >= 2:
+        buffers = [cell for cell in cells if cell.group(2) == "buf"]
+        if len(cells) >= 2 and buffers:
             break
-        net = output(re.match(r"^    - (\S+)", cells[0].group(0)).group(1))
+        waiting += [output(re.match(r"^    - (\S+)", cell.group(0)).group(1)) for cell in cells]
     else:
-        raise Broken("no branch of the tree below clknet_1_0_0_clk")
-    buffers = [cell for cell in cells if cell.group(2) == "buf"]
-    if not buffers:
-        raise Broken(f"no buffer on {net}")
+        raise Broken("no branch with a buffer within 200 nets below clknet_1_0_0_clk")
     cell = max(buffers, key=lambda match: int(match.group(3)))
     return replace_once(text, cell.group(0), cell.group(0).replace(cell.group(1), "sg13g2_dlygate4sd3_1"), "DEF")
 
