@@ -1128,7 +1128,7 @@ def ring_wait(signoff):
 
 
 def bist_runs(signoff):
-    path, lines = bench_log(signoff, "bist")
+    path, lines = bench_log(signoff, "bist,bist_pending")
     runs = []
     for line in lines:
         match = re.search(r"BIST run of (.+): cand_ready low for (\d+) cycles over (\d+) of (\d+) groups$", line)
@@ -1768,7 +1768,7 @@ class Tables:
         for what, cycles, groups, all_groups in runs:
             rows.append([sentence_case(what), "%d of %d" % (groups, all_groups), grouped(cycles),
                          "%.1f" % (cycles * period / 1000)])
-        lines = table(self.caption("BIST runs of %s, ``cand_ready`` low in the sign-off run's bench (``test=bist``), "
+        lines = table(self.caption("BIST runs of %s, ``cand_ready`` low in the sign-off run's bench (``test=bist,bist_pending``), "
                                    "``clk`` at %g ns" % (literal(self.level), period)),
                       ["Run", "Groups", "Core cycles", "Time (us)"], rows, [40, 12, 16, 16])
         lines.append("")
