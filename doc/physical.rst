@@ -10,8 +10,8 @@ routed cell area of the first full pass at 52% utilization and 1.4:1.
 .. figure:: layout_spc.png
    :width: 640
 
-   Routed layout of ``spc`` (four lanes), run release-1.3-spc on the
-   layout of engineering change 1, commit 012ac41: the banks in four rows at
+   Routed layout of ``spc`` (four lanes), run release-1.4-spc on the
+   layout of engineering change 1, commit 20e4fd3: the banks in four rows at
    the north, the queue in the south-west, TopMetal1 straps upright.
 
 Sizes
@@ -63,6 +63,10 @@ Sizes
    * - Cells after engineering change 1 (port buffers, setup repair)
      - 1.043 mm2, 51.9%
      - Run release-1.3-spc
+   * - Cells after engineering change 1, repaired RTL, port buffers placed
+       at their pins by the flow
+     - 1.045 mm2, 51.9%
+     - Run release-1.4-spc
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
@@ -127,6 +131,13 @@ Pins
    * - South
      - ``clk`` at the west end, then the ring, TAP, reset and test ports
        east of the queue
+
+Global placement puts a buffer on every port, and the placer pulls it
+toward the logic behind it. Before the resize step, ``flow/port_places.tcl``
+moves every buffer that stands alone on a signal port's net back to its pin,
+and detailed placement finds it the nearest free site. Engineering change 1
+then keeps these buffers and adds one only where a port has none within
+50 um.
 
 Power grid
 ----------
@@ -288,19 +299,20 @@ both levels, and each names its run.
 Engineering change 1
 --------------------
 
-Release 1.3 is an engineering change on the routed databases of release
-1.2, which ``make`` rebuilds unchanged before the change runs
-(``eco/eco1.tcl``, settings in ``eco/eco1.mk``). The flow had buffered every
-port before global placement and let the placer move each buffer with the
-logic behind it, so many pins carried hundreds of microns of the block's own
-wire. The change gives every signal port a buffer of its own within 50 um
-of its pin, sized at an output for the hand-off model's largest load, and
-restores setup margin by sizing and buffering. Cells that keep their size
-keep their places, the clock tree is untouched, and only the nets that the
-change touches are routed again. Its sign-off configurations hold ports,
-pins, pin order, outline, clock tree and logic to the release layout. Run
-record ECO 1 gives the steps and the figures before and after, and the
-integration notes list every port's buffer.
+Each level's released layout is engineering change 1 on the routed database
+that the flow builds (``eco/eco1.tcl``, settings in ``eco/eco1.mk``). The
+flow places the port buffers at their pins (section Pins), but the repairs
+after placement move or replace some of them, and every output buffer is
+sized for the flow's own port load. The
+change gives every signal port a buffer of its own within 50 um of its pin,
+keeping those that the flow placed, sizes each output buffer for the
+hand-off model's largest load, and restores setup margin by sizing and
+buffering. Cells that keep their size keep their places, the clock tree is
+untouched, and only the nets that the change touches are routed again. Its
+sign-off configurations hold ports, pins, pin order, outline, clock tree and
+logic to the flow's layout. Run record ECO 1 gives the steps, run record
+Release 1.4 the figures of the current layouts, and the integration notes
+list every port's buffer.
 
 Eight lanes
 -----------
@@ -314,8 +326,8 @@ one ``spc`` uses, finding its objects by query.
 .. figure:: layout_spc8.png
    :width: 640
 
-   Routed layout of ``spc8`` (eight lanes), run release-1.3-spc8 on the
-   layout of engineering change 1, commit 012ac41, with the east strip of
+   Routed layout of ``spc8`` (eight lanes), run release-1.4-spc8 on the
+   layout of engineering change 1, commit 20e4fd3, with the east strip of
    rows beside the east column.
 
 The outline was derived from the first full pass at eight lanes, with scan,
@@ -367,6 +379,10 @@ leave them 4.09 um below it, so the core takes 500 rows.
    * - Cells after engineering change 1
      - 1.234 mm2, 51.4%
      - Run release-1.3-spc8
+   * - Cells after engineering change 1, repaired RTL, port buffers placed
+       at their pins by the flow
+     - 1.228 mm2, 51.3%
+     - Run release-1.4-spc8
 
 The bank rows keep the rows and channels of ``spc``: the west passage of
 30 um and the channels of 160 um. The middle and east columns start on the

@@ -75,3 +75,16 @@ eco1-first-make-spc,2026-12-26,3dd0039,sign-off,0.424,0.00,0.053,0,0,1043304,51.
 eco1-first-make-spc8,2026-12-26,3dd0039,sign-off,0.575,0.00,0.052,0,0,1233895,51.43,"make signoff --record: SIGNOFF PASS spc8-eco1; make bist-power failed as at spc, mended in 44c713c; 183 added, 107 resized, 97 moved, 753 nets rerouted"
 release-1.3-spc,2026-12-26,012ac41,sign-off,0.424,0.00,0.053,0,0,1043304,51.87,"clean clone, make signoff --record with the extra DRC rules and then --release on spc-eco1: SIGNOFF PASS both, every own check passed, 14 of 14 broken inputs failed; engineering change 1 on release 1.2's layout, same layout as run eco1-first-make-spc"
 release-1.3-spc8,2026-12-26,012ac41,sign-off,0.575,0.00,0.052,0,0,1233895,51.43,"clean clone, make signoff --record with the extra DRC rules and then --release on spc8-eco1: SIGNOFF PASS both, every own check passed, 14 of 14 broken inputs failed; same layout as run eco1-first-make-spc8"
+stale16-dev-spc,2026-12-27,bc83fee,"change, sign-off (stopped in DRC)",0.42,,0.05,1,,1055690,52.14,"make signoff in a working build on the first stale-tag form (16-bit compares): last global route 1 edge 1 track over in the v channel above the middle column; 52.08% at global route; sign-off start setup +0.247 hold +0.048; the change added 164, resized 134, moved 114 (router figures); stopped during DRC"
+stale16-dev-spc8,2026-12-27,bc83fee,"change, sign-off (stopped in DRC)",0.41,,0.07,0,,,,"as stale16-dev-spc: no overflow; sign-off start setup +0.761 hold +0.034; the change added 141, resized 274, moved 175 (router figures)"
+recovery-keep-buffers-spc,2026-12-27,bc83fee with repair_timing -skip_buffer_removal in the area recovery,grt,0.39,,0.10,0,,1061422,52.26,"area recovery without buffer removal: overflow gone, but half the area kept; not kept"
+recovery-0.35-spc,2026-12-27,"bc83fee, RECOVER_SETUP_MARGIN 0.35",grt,0.45,,0.10,1,,1061950,52.27,less recovery: the overflow stays; not kept
+stale-sweep-spc,2026-12-27,"8b1e2b5 RTL, flow of 309b25e",change,0.42,,0.05,0,,1050935,52.04,"stale tags judged one slot a cycle: 51.98% at global route, 52.04% after the change (157 added, 136 resized, 123 moved); sign-off start setup +0.348 hold +0.042"
+stale-sweep-spc8,2026-12-27,"8b1e2b5 RTL, flow of 309b25e",change,0.53,,0.05,0,,1228234,51.32,"51.26% at global route; the change added 175, resized 103, moved 103; sign-off start setup +0.637 hold +0.045"
+recovery-0.25-spc,2026-12-27,"8b1e2b5 RTL, RECOVER_SETUP_MARGIN 0.25",grt,,,,0,,1047362,51.96,more recovery gains 888 um2; not kept
+recovery-0.28-spc,2026-12-27,"8b1e2b5 RTL, RECOVER_SETUP_MARGIN 0.28",grt,,,,1,,1048464,51.98,1 edge 1 track over; not kept
+tie-share-spc,2026-12-27,8b1e2b5 RTL with shared ties after the first global placement,place,,,,,,,,"354 ring and MBIST_CTRL ties shared, but the resize step then merged 25 instead of 378; a macro pins trial on the stale-sweep route layout lost its 896 shared ties again to repair_design; not kept"
+port-places-spc,2026-12-27,9fa3842,change,0.43,,0.06,0,,1045084,51.91,"port buffers at their pins before the resize step: 51.87% at global route; the change added 35, resized 190, moved 164; sign-off start setup +0.248 hold +0.066"
+port-places-spc8,2026-12-27,9fa3842,change,0.55,,0.06,0,,1228358,51.32,"51.29% at global route; the change added 40, resized 158, moved 157; sign-off start setup +0.205 hold +0.031"
+release14-first-make-spc,2026-12-27,e25b3e2,sign-off,0.433,0.00,0.066,0,0,1045084,51.91,"clean clone, make signoff --record with the extra DRC rules: SIGNOFF PASS spc-eco1 with its goals; make bist-power failed on the run name, the broken clock-tree input was not built; mended in 3ac751c and 4ab0f22, then every own check passed and 14 of 14 broken inputs failed; --release passed"
+release14-first-make-spc8,2026-12-27,e25b3e2,sign-off,0.610,0.00,0.057,0,0,1228358,51.32,"as release14-first-make-spc: SIGNOFF PASS spc8-eco1; make bist-power failed on the run name and make supply-em judged a cell-pin segment as a wire at 37.4%; mended in 3ac751c, then 24.2% and 12.2% at the worst wire and via; --release passed"
