@@ -192,7 +192,39 @@ open::
    SIGNOFF PASS spc-eco1: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS spc8-eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-CLEANRUN
+A clean clone of commit 20e4fd3 with an empty build folder, beside the
+project so that the lock check finds its locked copy, then ran ``make
+signoff SIGNOFF_ARGS=--record``, both levels side by side at 7 and 8
+threads, with the kit's extra DRC rules, in 72 minutes, with CI beside it
+for the first 21. Its routed databases, before and after the change, were
+those of the first run byte for byte. Both change configurations gave
+SIGNOFF PASS, every project check passed, and each own check failed on its
+broken input. The last report lines of each level::
+
+   spc:  PASS  drc          3 of 3 items passed, 2624 s
+   spc:  PASS  goals        13 of 13 items passed, 0 s
+   spc:  SIGNOFF PASS spc-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   spc:  PASS 135 inputs and 156 outputs, each with a buffer of its own, the farthest 41.4 um from its pin (limit 50); output transitions up to 0.419 ns at the largest loads (limit 1.0 ns); 3 clock ports listed
+   spc:  PASS BIST run 55.30 mW, peak workload 61.48 mW, each over its printed window
+   spc:  PASS utilization 51.9% on the routed layout, at least 51%
+   spc:  names: 18 names read back from 14 views, each spc, none spc8
+   spc:  bad inputs: 14 of 14 checks failed as they must
+   spc8: SIGNOFF PASS spc8-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   spc8: PASS 135 inputs and 156 outputs, each with a buffer of its own, the farthest 46.0 um from its pin (limit 50); output transitions up to 0.431 ns at the largest loads (limit 1.0 ns); 3 clock ports listed
+   spc8: PASS BIST run 55.37 mW, peak workload 85.09 mW, each over its printed window
+   spc8: PASS utilization 51.3% on the routed layout, at least 51%
+   spc8: names: 18 names read back from 14 views, each spc8, none spc
+   spc8: bad inputs: 14 of 14 checks failed as they must
+
+The record renewed ``runs/signoff.csv``. ``.ci/run`` passed on a clean
+clone of 31f64e4 with an empty HOME in 20 minutes 46 seconds, beside that
+run. The commits between 20e4fd3 and 31f64e4 change only the integration
+tables, the layout pictures and the tables' generator.
+
+Integration tables were written by ``make integration-tables
+RUN_spc=release-1.4-spc RUN_spc8=release-1.4-spc8 COMMIT=20e4fd3``, and the
+layout pictures by ``make readme-picture``, both on the first run's build,
+whose layouts are the same.
 
 Figures
 -------

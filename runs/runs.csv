@@ -88,3 +88,5 @@ port-places-spc,2026-12-27,9fa3842,change,0.43,,0.06,0,,1045084,51.91,"port buff
 port-places-spc8,2026-12-27,9fa3842,change,0.55,,0.06,0,,1228358,51.32,"51.29% at global route; the change added 40, resized 158, moved 157; sign-off start setup +0.205 hold +0.031"
 release14-first-make-spc,2026-12-27,e25b3e2,sign-off,0.433,0.00,0.066,0,0,1045084,51.91,"clean clone, make signoff --record with the extra DRC rules: SIGNOFF PASS spc-eco1 with its goals; make bist-power failed on the run name, the broken clock-tree input was not built; mended in 3ac751c and 4ab0f22, then every own check passed and 14 of 14 broken inputs failed; --release passed"
 release14-first-make-spc8,2026-12-27,e25b3e2,sign-off,0.610,0.00,0.057,0,0,1228358,51.32,"as release14-first-make-spc: SIGNOFF PASS spc8-eco1; make bist-power failed on the run name and make supply-em judged a cell-pin segment as a wire at 37.4%; mended in 3ac751c, then 24.2% and 12.2% at the worst wire and via; --release passed"
+release-1.4-spc,2026-12-27,20e4fd3,sign-off,0.433,0.00,0.066,0,0,1045084,51.91,"clean clone, make signoff --record with the extra DRC rules in 72 minutes: SIGNOFF PASS spc-eco1 with its goals, every own check passed, 14 of 14 broken inputs failed; routed databases byte for byte those of release14-first-make-spc, on whose build --release passed"
+release-1.4-spc8,2026-12-27,20e4fd3,sign-off,0.610,0.00,0.057,0,0,1228358,51.32,"as release-1.4-spc: SIGNOFF PASS spc8-eco1, every own check passed, 14 of 14 broken inputs failed; --release passed on the first run's build"

@@ -98,7 +98,7 @@ through the counters, because the run's end frees every slot.
 | Command | What it does |
 |---|---|
 | `make ci` | what `.ci/run` calls: for both levels side by side, at seven threads for `spc` and eight for `spc8`, lock, design, bench, coverage and mutants; the dense-window bench; synthesis and its equivalence; the flow to global route and its equivalence; `signoff run --early`; the floorplan and scan check; the overflow check of the last global route; netlist simulations, the chained BIST replay on the RTL too, each with its short and long offsets; a reading of the change's configuration (20 minutes 46 seconds on commit 31f64e4 beside a clean `make signoff` of 20e4fd3) |
-| `make signoff` | both levels side by side from the sources to the flow's routed layout, engineering change 1 on it, the whole sign-off of the change's configuration, the project's own checks, the hand-off views of both levels from the change's layout and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (CLEANTIME from a clean clone for release 1.4) |
+| `make signoff` | both levels side by side from the sources to the flow's routed layout, engineering change 1 on it, the whole sign-off of the change's configuration, the project's own checks, the hand-off views of both levels from the change's layout and, last, each own check on a broken input; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (72 minutes from a clean clone for release 1.4) |
 | `make signoff-level LEVEL=spc8` | the same for one level; any stage or check takes `LEVEL` (`spc` by default) |
 | `make signoff-start`, `make eco` | the sign-off command's slack check on the level's routed layout from the flow, whose extraction the change reads, and the change itself (`eco/eco1.tcl`), which writes its layout to the flow's results folder `eco1` |
 | `make port-buffers` | every port's buffer, its distance from the pin and the output's transition at the model's largest load, on the change's layout |
