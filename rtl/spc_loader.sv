@@ -110,7 +110,7 @@ module spc_loader (
   logic append;
   logic close;
 
-  assign tag_same  = tag_now == stage_tag;
+  assign tag_same  = !stale[slot] && (tag_now == stage_tag);
   assign tag_older = stale[slot] || newer(stage_tag, tag_now);
   assign open_slot = normal && ((state_now == FREE) || (tag_older && !busy[slot]));
   assign lose_slot = normal && (state_now != FREE) && tag_older && busy[slot];
@@ -146,7 +146,8 @@ module spc_loader (
   // A tag that has fallen far behind the newest would read as newer once the
   // distance passes half the tag range. One slot a cycle is checked against the
   // newest tag's block of 8,192 events, so a tag is flagged stale between 8,193
-  // and 17,400 events behind it and is then judged older than every other tag.
+  // and 17,400 events behind it and is then judged older than every other tag
+  // and equal to none.
   logic [2:0] sweep;
   logic [2:0] blocks_behind;
   logic       sweep_stale;

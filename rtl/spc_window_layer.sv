@@ -45,7 +45,7 @@ module spc_window_layer (
   logic        tag_ahead;
 
   assign slot      = head_tag[2:0];
-  assign tag_same  = slot_tag[slot] == head_tag;
+  assign tag_same  = !slot_stale[slot] && (slot_tag[slot] == head_tag);
   assign tag_ahead = !slot_stale[slot] && newer(slot_tag[slot], head_tag);
 
   // window multiply
