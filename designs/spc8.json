@@ -65,7 +65,7 @@
       "+test=reset_core",
       "+test=reset_ring,reset_tap,tap_update",
       "+test=aliasing",
-      "+test=slots,slot_age",
+      "+test=slots,slot_age,stale_match",
       "+test=reset_all,random +seed=1"
     ]
   },
