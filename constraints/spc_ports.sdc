@@ -44,7 +44,7 @@ set_input_delay {*}$ring -max 16.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
-# scan_en reaches chain 7 across the crossing bound below
+# scan_en reaches chain 7 on ring_clk too, which the layout's constraints bound apart
 set_input_delay {*}$core -max $scan_core [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
