@@ -171,8 +171,8 @@ same base:
 Extended tag A is newer than B when (A - B) mod 65,536 lies in 1 to 32,767. A
 slot's tag becomes stale once N has moved between 8,193 and 17,400 events
 past it (the exact point is free), and stays stale until the slot takes a new
-tag. A stale tag is older than every other tag, so a slot residue may go
-unused for any number of events. All age comparisons below use these rules.
+tag. A stale tag is older than every other tag and equal to none, so a slot
+residue may go unused for any number of events. All age comparisons below use these rules.
 Tags of dropped clusters and of ignored ends of event update N too, so both
 streams and the candidates keep one numbering through resets, BIST runs and
 shadow loads. Every presented tag must lie within 127 events of N, before or
