@@ -249,3 +249,8 @@ if {[info exists ::env(RESET_TREE_TOOL_TCL)]} {
 
 # port buffers at their pins
 source [file join [file dirname [info script]] port_places.tcl]
+
+# shared ties at the memories' constant pins, where the level asks for them
+if {[info exists ::env(MACRO_TIE_PINS)]} {
+  source [file join [file dirname [info script]] macro_ties.tcl]
+}
