@@ -132,7 +132,7 @@ foreach macro [$block getInsts] {
     }
 
     foreach group $groups {
-      set tie_name ${prefix}macro_tie_$ties
+      set tie_name macro_tie_$ties
       set tie [odb::dbInst_create $block $tie_master($value) $tie_name]
       set net [odb::dbNet_create $block ${tie_name}_net]
       [$tie findITerm $tie_pin($value)] connect $net
