@@ -175,4 +175,5 @@ foreach name $old_nets {
     drop_dangling $net
   }
 }
+global_connect
 puts "macro ties: $shared constant memory pins on $ties tie cells"
