@@ -24,21 +24,21 @@ spc-eco1,bench_lanes,4
 spc-eco1,bench_latency_cycles,44
 spc-eco1,bench_power_from_ns,25627.5
 spc-eco1,bench_power_to_ns,54427.5
-spc-eco1,cell_area_um2,1.04508e+06
+spc-eco1,cell_area_um2,1.03862e+06
 spc-eco1,core_area_um2,4.60969e+06
 spc-eco1,die_area_um2,4.70384e+06
 spc-eco1,excepted_endpoints,20126
 spc-eco1,exceptions,23
-spc-eco1,hold_slack_ns,0.065724
+spc-eco1,hold_slack_ns,0.047151
 spc-eco1,lane_cycles_per_candidate,64
 spc-eco1,latency_beyond_pairing_cycles,28
 spc-eco1,max_delays_ns,7.5
 spc-eco1,period_ns,7.5
-spc-eco1,power_mw,61.4831
-spc-eco1,setup_slack_ns,0.433009
-spc-eco1,synth_cells,46454
+spc-eco1,power_mw,62.3884
+spc-eco1,setup_slack_ns,0.441217
+spc-eco1,synth_cells,46524
 spc-eco1,timed_endpoints,84387
-spc-eco1,wire_length_um,3.91392e+06
+spc-eco1,wire_length_um,3.94557e+06
 spc8,bench_candidate_interval_cycles,8
 spc8,bench_lanes,8
 spc8,bench_latency_cycles,36
@@ -64,16 +64,16 @@ spc8-eco1,bench_latency_cycles,36
 spc8-eco1,bench_power_from_ns,23227.5
 spc8-eco1,bench_power_to_ns,37627.5
 spc8-eco1,candidates_per_us,16.6667
-spc8-eco1,cell_area_um2,1.22836e+06
+spc8-eco1,cell_area_um2,1.2161e+06
 spc8-eco1,core_area_um2,5.01954e+06
 spc8-eco1,die_area_um2,5.11496e+06
 spc8-eco1,excepted_endpoints,22106
 spc8-eco1,exceptions,23
-spc8-eco1,hold_slack_ns,0.056598
+spc8-eco1,hold_slack_ns,0.050017
 spc8-eco1,max_delays_ns,7.5
 spc8-eco1,period_ns,7.5
-spc8-eco1,power_mw,85.0941
-spc8-eco1,setup_slack_ns,0.610385
-spc8-eco1,synth_cells,56391
+spc8-eco1,power_mw,84.0272
+spc8-eco1,setup_slack_ns,0.765738
+spc8-eco1,synth_cells,56269
 spc8-eco1,timed_endpoints,93321
-spc8-eco1,wire_length_um,4.5658e+06
+spc8-eco1,wire_length_um,4.61567e+06
