@@ -372,8 +372,8 @@ data paths' limit of 1.0 ns at the largest load of the hand-off model
 pin's centre to the centre of the buffer's pin, and transitions include the
 block's own net. The clock pins drive the roots of their trees, which are
 listed with their distances. These tables come from ``make port-buffers`` on
-the routed layout of engineering change 1 of release 1.4 (run records ECO 1
-and Release 1.4).
+the routed layout of engineering change 1 of release 1.5 (run records ECO 1
+and Release 1.5).
 
 .. include:: integration_tables_spc.rst
    :start-after: .. begin port buffers

@@ -268,11 +268,11 @@ bit first, from ``tdi`` into the most significant bit. ``tdo`` changes on
 the falling edge of ``tck``: in Shift-IR and Shift-DR it takes bit 0 of the
 selected register, and elsewhere it holds. ``trst_n`` sets it to 0.
 
-On the routed layouts ``tdo`` is valid 48.21 ns (``spc``) and 48.19 ns
+On the routed layouts ``tdo`` is valid 48.24 ns (``spc``) and 48.19 ns
 (``spc8``) before the next rising edge of ``tck`` at the slow corner, with
 the 0.2 ns setup uncertainty already taken, and changes no earlier than
-0.46 ns and 0.43 ns after the falling edge at the fast corner (sign-off
-timing, every mode, runs release-1.4-spc and release-1.4-spc8). The smaller
+0.43 ns and 0.44 ns after the falling edge at the fast corner (sign-off
+timing, every mode, runs release-1.5-spc and release-1.5-spc8). The smaller
 margin, 48.19 ns, is the outside's for the wiring to the next TAP and its
 setup time.
 

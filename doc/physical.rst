@@ -10,8 +10,8 @@ routed cell area of the first full pass at 52% utilization and 1.4:1.
 .. figure:: layout_spc.png
    :width: 640
 
-   Routed layout of ``spc`` (four lanes), run release-1.4-spc on the
-   layout of engineering change 1, commit 20e4fd3: the banks in four rows at
+   Routed layout of ``spc`` (four lanes), run release-1.5-spc on the
+   layout of engineering change 1, commit 5f2109d: the banks in four rows at
    the north, the queue in the south-west, TopMetal1 straps upright.
 
 Sizes
@@ -67,6 +67,10 @@ Sizes
        at their pins by the flow
      - 1.045 mm2, 51.9%
      - Run release-1.4-spc
+   * - Cells after engineering change 1, stale-tag repair, ``scan_en``
+       bound into chain 7, shared memory ties
+     - 1.039 mm2, 51.8%
+     - Run release-1.5-spc
 
 Scan, tie cells, port buffers and placement repair add about 23% to the
 synthesized cell area, and the clock tree, hold padding and repair add
@@ -76,7 +80,12 @@ share moves by up to 0.3% of the core from one placement to the next, and
 global routing ``spc`` therefore gives the setup slack beyond 0.3 ns back to
 area and power (``RECOVER_SETUP_MARGIN`` in ``flow/spc.mk``), which took
 0.26% of the core off. ``spc8`` routes nearer the 51% floor and recovers
-nothing.
+nothing. The repair also gives every constant pin of the memories a tie
+cell of its own, 2,296 pins and 0.36% of the core, so at ``spc`` up to
+eight neighbouring pins of one value share one tie (``MACRO_TIE_PINS`` and
+``MACRO_TIE_SPAN`` in ``flow/spc.mk``), which took 0.26% off at release
+1.5. ``spc8`` keeps one tie per pin, since sharing would take it under its
+floor.
 
 Macros
 ------
@@ -165,7 +174,13 @@ Every flip-flop outside the TAP is swapped for its scan twin after the
 floorplan. After a first global placement the chains are stitched by
 location: the ``clk`` registers in seven vertical slices, snaked north to
 south, and the ``ring_clk`` registers in chain 7. No chain ends on a
-synchronizer's first stage, and ``scan_en`` gets a buffer tree.
+synchronizer's first stage, and ``scan_en`` gets a buffer tree. The
+layout, which times every mode at once, bounds ``scan_en`` into the
+``ring_clk`` registers of chain 7 to 24 ns, the 40 ns shift clock less the
+ring ports' 16 ns. Under the core's 7.5 ns crossing bound, with the port's
+delay counted from the mean arrival of ``clk``, that tree had under 2 ns,
+and the repair sized thousands of cells for it. The sign-off modes hold
+``scan_en`` constant and do not time it.
 
 Reset distribution
 ------------------
@@ -311,7 +326,7 @@ buffering. Cells that keep their size keep their places, the clock tree is
 untouched, and only the nets that the change touches are routed again. Its
 sign-off configurations hold ports, pins, pin order, outline, clock tree and
 logic to the flow's layout. Run record ECO 1 gives the steps, run record
-Release 1.4 the figures of the current layouts, and the integration notes
+Release 1.5 the figures of the current layouts, and the integration notes
 list every port's buffer.
 
 Eight lanes
@@ -326,8 +341,8 @@ one ``spc`` uses, finding its objects by query.
 .. figure:: layout_spc8.png
    :width: 640
 
-   Routed layout of ``spc8`` (eight lanes), run release-1.4-spc8 on the
-   layout of engineering change 1, commit 20e4fd3, with the east strip of
+   Routed layout of ``spc8`` (eight lanes), run release-1.5-spc8 on the
+   layout of engineering change 1, commit 5f2109d, with the east strip of
    rows beside the east column.
 
 The outline was derived from the first full pass at eight lanes, with scan,
@@ -383,6 +398,10 @@ leave them 4.09 um below it, so the core takes 500 rows.
        at their pins by the flow
      - 1.228 mm2, 51.3%
      - Run release-1.4-spc8
+   * - Cells after engineering change 1, stale-tag repair, ``scan_en``
+       bound into chain 7
+     - 1.216 mm2, 51.1%
+     - Run release-1.5-spc8
 
 The bank rows keep the rows and channels of ``spc``: the west passage of
 30 um and the channels of 160 um. The middle and east columns start on the

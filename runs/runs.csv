@@ -90,3 +90,21 @@ release14-first-make-spc,2026-12-27,e25b3e2,sign-off,0.433,0.00,0.066,0,0,104508
 release14-first-make-spc8,2026-12-27,e25b3e2,sign-off,0.610,0.00,0.057,0,0,1228358,51.32,"as release14-first-make-spc: SIGNOFF PASS spc8-eco1; make bist-power failed on the run name and make supply-em judged a cell-pin segment as a wire at 37.4%; mended in 3ac751c, then 24.2% and 12.2% at the worst wire and via; --release passed"
 release-1.4-spc,2026-12-27,20e4fd3,sign-off,0.433,0.00,0.066,0,0,1045084,51.91,"clean clone, make signoff --record with the extra DRC rules in 72 minutes: SIGNOFF PASS spc-eco1 with its goals, every own check passed, 14 of 14 broken inputs failed; routed databases byte for byte those of release14-first-make-spc, on whose build --release passed"
 release-1.4-spc8,2026-12-27,20e4fd3,sign-off,0.610,0.00,0.057,0,0,1228358,51.32,"as release-1.4-spc: SIGNOFF PASS spc8-eco1, every own check passed, 14 of 14 broken inputs failed; --release passed on the first run's build"
+stale-equal-dev-spc,2026-12-27,"715a0d2 RTL, flow of release 1.4",change,0.461,,0.059,1,,1060300,52.24,"52.21% at global route, one edge one track over; post-CTS repair sized 3,800 cells for scan_en into chain 7; sign-off placement and slack only; not kept"
+stale-equal-dev-spc8,2026-12-27,"715a0d2 RTL, flow of release 1.4",change,0.477,,0.067,1,,1231900,51.39,"51.36% at global route, one edge one track over; sign-off placement and slack only; not kept"
+recovery-order-spc,2026-12-27,"715a0d2 RTL, recovery with -skip_size_down first",grt,0.35,,0.10,2,,1050182,52.02,buffer removal before sizing down; not kept
+scan-bound-order-spc,2026-12-27,"715a0d2 RTL, scan_en bound 24 ns, recovery with -skip_size_down first",grt,0.40,,0.10,1,,1044762,51.90,"post-CTS repair found no setup miss; one edge at (741.6, 1058.4) over; not kept"
+scan-bound-spc8,2026-12-27,"715a0d2 RTL, scan_en bound 24 ns",change,0.766,,0.050,0,,1216100,51.08,"51.05% at global route; sign-off placement and slack only; kept"
+scan-bound-spc,2026-12-27,"715a0d2 RTL, scan_en bound 24 ns",change,0.40,,0.10,0,,1050570,52.03,"51.99% at global route; sign-off start setup +0.388 hold +0.037; over the 52% bar after the change; not kept"
+scan-bound-recover-twice-spc,2026-12-27,"715a0d2 RTL, scan_en bound, recovery run twice",grt,0.41,,0.10,0,,1048460,51.98,the second recovery kept 402 resizes; not kept
+scan-bound-recover-after-spc,2026-12-27,"715a0d2 RTL, scan_en bound, recovery then -skip_size_down",grt,0.40,,0.10,0,,1048520,51.98,the second recovery kept 89 resizes; not kept
+window-only-bound-spc,2026-12-27,"window layer repair alone, scan_en bound",grt,0.36,,0.10,5,,1041073,51.82,"five edges over above the middle column's south v bank, four after a full global route; not kept"
+window-only-bound-order-spc,2026-12-27,"window layer repair alone, scan_en bound, recovery with -skip_size_down first",grt,0.30,,0.10,2,,1042383,51.85,not kept
+window-only-spc,2026-12-27,"window layer repair alone, flow of release 1.4",grt,0.40,,0.10,0,,1051183,52.04,not kept
+window-only-spc8,2026-12-27,"window layer repair alone, flow of release 1.4",grt,,,,1,,1225289,51.26,not kept
+macro-ties-spc,2026-12-27,"715a0d2 RTL, scan_en bound, shared memory ties",change,0.441,,0.047,0,,1038600,51.77,"51.74% at global route; 2,296 constant memory pins on 434 ties; sign-off placement, slack, electrical, routing and antenna passed; kept"
+release15-first-make,2026-12-27,31b6439,sign-off,,,,0,,,,"clean clone, make signoff --record: the parasitics check failed at spc on the 434 shared tie nets, whose names held unescaped brackets; LVS passed; stopped during DRC, every check finished at spc8 passed; mended in 0b9f839"
+release15-second-make-spc,2026-12-27,0b9f839,sign-off,0.441,0.00,0.047,0,0,1038617,51.77,"clean clone, make signoff --record with the extra DRC rules in 84 minutes: SIGNOFF PASS spc-eco1, every own check passed, 14 of 14 broken inputs failed; CI then failed the placed layout's floorplan check on the ties' supply pins, mended in 5f2109d; --release passed on this build once its record was committed (3e599ba)"
+release15-second-make-spc8,2026-12-27,0b9f839,sign-off,0.766,0.00,0.050,0,0,1216098,51.08,"as release15-second-make-spc: SIGNOFF PASS spc8-eco1, every own check passed; --release failed the record check against release 1.4's record (setup moved 0.155 ns), then passed once this run's record was committed"
+release-1.5-spc,2026-12-27,5f2109d,sign-off,0.441,0.00,0.047,0,0,1038617,51.77,"clean clone, make signoff --record with the extra DRC rules in 99 minutes: SIGNOFF PASS spc-eco1 with its goals, every own check passed, 14 of 14 broken inputs failed, record unchanged; --release passed on the earlier build; routed DEF byte for byte that of release15-second-make-spc, GDS apart from its date stamps"
+release-1.5-spc8,2026-12-27,5f2109d,sign-off,0.766,0.00,0.050,0,0,1216098,51.08,"as release-1.5-spc: SIGNOFF PASS spc8-eco1, every own check passed, 14 of 14 broken inputs failed; --release passed on the earlier build; routed DEF byte for byte that of release15-second-make-spc8, GDS apart from its date stamps"
